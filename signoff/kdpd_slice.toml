@@ -3,11 +3,12 @@ design = "designs/kdpd_slice.json"
 
 [vars]
 rev = "base"
+slice_build = "build/kdpd_slice"
 
 [files]
-synth = "build/kdpd_slice/synth.v"
-def = "build/kdpd_slice/final.def"
-gds = "build/kdpd_slice/final.gds"
+synth = "$slice_build/synth.v"
+def = "$slice_build/final.def"
+gds = "$slice_build/final.gds"
 
 # the top's wire-stage registers in the central channel drive and capture every port
 [[timing.port]]
@@ -54,3 +55,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_threshold*", "cfg_read_index[0]", "cfg_read_index[1]", "cfg_read_index[2]", "cfg_read_index[3]", "cfg_read_index[4]", "cfg_read_index[5]", "test_mode"]
+reason = "the base revision reads no threshold and no per-pair field, and test_mode only bypasses reset synchronizers, which the slice does not hold; the final revision reads the threshold and the pair index through the same pins"

@@ -3,17 +3,19 @@ design = "design.json"
 
 [vars]
 rev = "base"
+slice_build = "build/kdpd_slice"
+top_build = "build/kdpd_top"
 
 [files]
-synth = "build/kdpd_top/synth.v"
-def = "build/kdpd_top/final.def"
-gds = "build/kdpd_top/final.gds"
+synth = "$top_build/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
 
 [[macro]]
 name = "kdpd_slice"
-lef = "build/kdpd_top/kdpd_slice.lef"
-gds = "build/kdpd_slice/final.gds"
-lib = { slow = "build/kdpd_slice/kdpd_slice_SS.lib", typical = "build/kdpd_slice/kdpd_slice_TT.lib", fast = "build/kdpd_slice/kdpd_slice_FF.lib" }
+lef = "$top_build/kdpd_slice.lef"
+gds = "$slice_build/final.gds"
+lib = { slow = "$slice_build/views/kdpd_slice_SS.lib", typical = "$slice_build/views/kdpd_slice_TT.lib", fast = "$slice_build/views/kdpd_slice_FF.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
