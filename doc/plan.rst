@@ -111,14 +111,19 @@ after global placement. No chain ends on a synchronizer's first stage.
 Slice floorplan
 ---------------
 
-The slice is 201.96 um along its pin edge by 198.96 um, with the pin edge
-north in R0. A slice of the planned 37,000 cells would fit 163 x 160 um, but
-the synthesized slice has 89,766 cells and 12,567 um2 of standard cells (run
-01). That area grows by about a quarter to the routed base, to about 15,600
-um2, which at 59% needs 26,400 um2 beside the 13,294 um2 of macros. The pin
-edge is 3 um longer than the height, so that ``4W + 60 = 2(2H + 36)`` and
-the top stays exactly 2:1. The outline is fixed from the routed base at base
-RTL freeze.
+The slice is 201.312 um along its pin edge by 198.312 um, with the pin edge
+north in R0, and its rows end at 196.02 um. A slice of the planned 37,000
+cells would fit 163 x 160 um, but the synthesized slice has 89,766 cells and
+12,567 um2 of standard cells (run 01). That area grows by about a quarter to
+the routed base, to about 15,400 um2, which at 59% needs 26,200 um2 beside
+the 13,293 um2 of macros. The pin edge is 3 um longer than the height, so
+that ``4W + 60 = 2(2H + 36)`` and the top stays exactly 2:1. The width is a
+multiple of 0.432 um, so that ``W + 12`` is a whole number of the top's
+0.048 um M5 pitch and every column's pins fall on the top's tracks.
+
+The outline is fixed at base RTL freeze from the routed base of run 07:
+15,431 um2 of cells over 26,169 um2 of free core, 58.97%.
+
 The five accumulator macros stand in two columns on the west and east sides
 with their pin edges facing inward, and the multiply-accumulate array between
 them, so that the 1,152-bit read and write buses cross a short central
@@ -144,8 +149,8 @@ figure and never from the placed one.
 Top floorplan
 -------------
 
-The top is a 2:1 rectangle of ``4W + 60`` by ``2H + 36`` um, 867.84 x
-433.92 um for the 201.96 x 198.96 um slice. Column ``j`` (0 to 3, west to east) holds slice
+The top is a 2:1 rectangle of ``4W + 60`` by ``2H + 36`` um, 865.248 x
+432.624 um for the 201.312 x 198.312 um slice. Column ``j`` (0 to 3, west to east) holds slice
 ``j`` in the south row (R0, pins north) and slice ``j+4`` in the north row
 (MX, pins south). Three vertical channels, the central horizontal channel and
 a margin at each edge are all 12 um wide.

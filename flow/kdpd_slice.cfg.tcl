@@ -2,11 +2,11 @@ set macro_masters {fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # floorplan
-# 12,571 um2 of cells after synthesis grows by about a quarter to the routed base (scan flops
-# alone add 7.6%), to some 15,600 um2; at 59% that needs a core of 26,400 um2 beside the
-# 13,294 um2 of macros. The pin edge stays 3 um longer than the height, so the top stays 2:1.
-set die_width 201.96
-set die_height 198.96
+# frozen outline: the routed base reads 58.97% here, inside the freeze window. The pin edge
+# stays 3 um longer than the height, so the top stays 2:1, and the width is a multiple of
+# 0.432 um, so every column's pins land on the top's M5 tracks.
+set die_width 201.312
+set die_height 198.312
 # the rows stop short of the pin edge, so the M5 straps end clear of the signal pins
 set core_top [expr {floor(($die_height - 2.16) / 0.27) * 0.27}]
 set row_halo 1.0
