@@ -33,7 +33,8 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# the stages guide equivalence and leave the netlist as it is
+synthesize -stages $out_dir/stages
 write_netlist $out_dir/synth.v
 report_results > $out_dir/synth_results.txt
 report_estimate > $out_dir/synth_estimate.txt
