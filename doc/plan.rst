@@ -201,3 +201,25 @@ the base's outline with the base's pins. Its flags and residuals are read
 through the indexed read registers, and its threshold is the ``THRESHOLD``
 register and the slices' ``cfg_threshold`` port, both of which exist in the
 base and read zero there.
+
+The slice's pins are frozen with the base, so every value that the final
+revision reads or writes must already have a pin. The base carries them all:
+
+==============================  ===========================================
+final revision                  slice pins in the base
+==============================  ===========================================
+residual threshold              ``cfg_threshold[15:0]``, unread in the base
+residual power per pair         ``cfg_read_index[5:0]`` (pair), ``[8:6]``
+                                (field 3), ``sts_read_data[31:0]``
+quality flag per pair           ``cfg_read_index`` (field 4),
+                                ``sts_read_data``
+flagged-pair count              ``cfg_read_index`` (field 5),
+                                ``sts_read_data``
+monitor auto-power              none: held in accumulator bits 1279:1152,
+                                inside the slice
+flagged pair keeps its          none: inside the slice, in the response
+previous response               store
+==============================  ===========================================
+
+The indexed read fields 3 to 7 read zero in the base, and the pair bits are
+unread there, which the slice's sign-off configuration lists.

@@ -61,7 +61,10 @@ puts "eco: [dict size $early_leaves] leaf clock buffers raised to $clock_root_bu
 write_summary 10_eco "early leaves"
 
 # repair on the extracted wires, sizes and thresholds first
-set_opt_config -limit_sizing_leakage $sizing_leakage_limit
+# The placed flow leaves SLVT at about 25% of cells under its leakage bound. Here the bound is
+# looser, because only the few hundred failing paths are swapped, which adds about one point.
+set eco_leakage_limit [expr {max($sizing_leakage_limit, 10)}]
+set_opt_config -limit_sizing_leakage $eco_leakage_limit
 
 # the margin covers the change in the rerouted wires' extraction
 set eco_setup_margin 5

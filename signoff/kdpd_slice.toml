@@ -60,3 +60,14 @@ reason = "flops become scan flops after the floorplan and are stitched after glo
 what = "unread_input"
 names = ["cfg_threshold*", "cfg_read_index[0]", "cfg_read_index[1]", "cfg_read_index[2]", "cfg_read_index[3]", "cfg_read_index[4]", "cfg_read_index[5]", "test_mode"]
 reason = "the base revision reads no threshold and no per-pair field, and test_mode only bypasses reset synchronizers, which the slice does not hold; the final revision reads the threshold and the pair index through the same pins"
+
+# the outline fixed at base RTL freeze (run 07), which the final revision keeps
+[[goal]]
+figure = "die_width_um"
+min = 201.311
+max = 201.313
+
+[[goal]]
+figure = "die_height_um"
+min = 198.311
+max = 198.313
