@@ -20,7 +20,10 @@ run    level       stage reached           WNS (ps)   TNS (ns)    hold (ps)  ove
 04     top         placement, final        -20.2      -0.06       --         --        --     8,445
 06     slice       ECO on the route        -16.2      -5.31       +9.1       0         0      15,425
 06     slice       ECO, sign-off slack     -12.0      -2.28       +9.2       --        --     15,425
+07     slice       detailed route          -25.4       -9.39       +8.7        0         0      15,428
+07     slice       ECO, leakage bound 10   -8.3        -0.62       +8.6        0         0      15,430
+08     slice       ECO, sign-off slack     -6.0        -0.07       +5.8        --        0      15,309
 =====  ==========  ======================  =========  ==========  =========  ========  =====  ===========
 
 Records: ``run01_trial_synthesis.rst``, ``run02_slice_placement.rst``,
-``run03_slice_route.rst``, ``run04_top_placement.rst``, ``run05_function_checks.rst``, ``run06_slice_eco_and_signoff.rst``.
+``run03_slice_route.rst``, ``run04_top_placement.rst``, ``run05_function_checks.rst``, ``run06_slice_eco_and_signoff.rst``, ``run07_slice_freeze.rst``, ``run08_slice_signoff.rst``.
