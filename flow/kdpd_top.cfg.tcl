@@ -4,8 +4,13 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL*
 # slices: four columns of two, every channel and margin the same width
 set slice_master kdpd_slice
 set slice_lef $build_dir/kdpd_slice.lef
+set block_views [list $::env(FLOW_SLICE_BUILD)/views/kdpd_slice_CORNER.lib]
 set slice_columns 4
 set channel 12.0
+# The central channel is wider than the others. At 12 um, global routing overflowed there and in
+# the middle vertical channel, where the coefficient set store and the merge spilled over
+# (1,211 nets against 1,087 tracks); at 30 um the top routes (run 09).
+set central_channel 30.0
 set row_halo 1.0
 set tap_distance 25
 
@@ -55,12 +60,26 @@ set placement_regions {
 # global placement
 set place_density 0.6
 
-# routing
-set signal_layers M2-M7
-set clock_layers M4-M7
-set layer_adjustment 0.25
-
 # placement repair
 # the top's own logic held 3.8% SLVT under the slice's bound, far from the 28% limit,
 # while its merge stages missed by up to 63 ps; a looser bound lets repair use faster cells
 set sizing_leakage_limit 20
+
+# clock tree, with wires estimated on M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 24
+
+# repair margins in ps
+set setup_margin 10
+set route_setup_margin 0
+set hold_margin 8
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
+set top_routing_layer M7
+
+# finish
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

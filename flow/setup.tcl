@@ -16,6 +16,7 @@ foreach macro $macro_masters {
 
 # timing views at SS, and at FF too in the stages that set corners to {SS FF}
 if {![info exists corners]} { set corners {SS} }
+if {![info exists block_views]} { set block_views {} }
 set corner_option {}
 if {[llength $corners] > 1} { define_corners {*}$corners }
 set lib_dir $platform_dir/lib/NLDM
@@ -31,6 +32,10 @@ foreach corner $corners {
   # the macros have a typical view only, which serves every corner
   foreach macro $macro_masters {
     read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
+  # hardened blocks have a view of their own at each corner
+  foreach view $block_views {
+    read_liberty {*}$corner_option [string map [list CORNER $corner] $view]
   }
 }
 

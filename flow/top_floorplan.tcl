@@ -12,12 +12,12 @@ set slice [[ord::get_db] findMaster $slice_master]
 set slice_width [ord::dbu_to_microns [$slice getWidth]]
 set slice_height [ord::dbu_to_microns [$slice getHeight]]
 set die_width [expr {$slice_columns * $slice_width + ($slice_columns + 1) * $channel}]
-set die_height [expr {2 * $slice_height + 3 * $channel}]
+set die_height [expr {2 * $slice_height + 2 * $channel + $central_channel}]
 puts [format "slice %.3f x %.3f um, top %.3f x %.3f um" $slice_width $slice_height $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 0.54 $die_width [expr {$die_height - 0.54}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -36,7 +36,7 @@ foreach inst $slices {
     set y $channel
     set orient R0
   } else {
-    set y [expr {2 * $channel + $slice_height}]
+    set y [expr {$channel + $central_channel + $slice_height}]
     set orient MX
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
@@ -98,7 +98,7 @@ set constrained [concat $constrained $names]
 
 # coefficients at the east end of the central channel, the interrupt near the apb block
 set names [port_names $coef_pins]
-set_io_pin_constraint -pin_names $names -region [span right [expr {$y_centre - $channel / 2 + 0.5}] [expr {$y_centre + $channel / 2 - 0.5}]]
+set_io_pin_constraint -pin_names $names -region [span right [expr {$y_centre - $central_channel / 2 + 0.5}] [expr {$y_centre + $central_channel / 2 - 0.5}]]
 set constrained [concat $constrained $names]
 set names [port_names $irq_pins]
 set_io_pin_constraint -pin_names $names -region [span right [expr {$die_height - $channel}] [expr {$die_height - $pin_edge_gap}]]

@@ -38,7 +38,7 @@ foreach {name patterns edge place width} $placement_regions {
   set bottom [dict get [list \
     south [$die yMin] \
     north [expr {[$die yMax] - $band}] \
-    channel [expr {$y_centre - $band / 2}]] $edge]
+    channel [expr {$y_centre - [ord::microns_to_dbu $central_channel] / 2}]] $edge]
   set half [expr {[ord::microns_to_dbu $width] / 2}]
   lassign [dict get [list \
     full [list [$die xMin] [$die xMax]] \

@@ -1,0 +1,37 @@
+set corners {SS FF}
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/summary.tcl
+source $flow_dir/top_reports.tcl
+set ::clock_tree_built 1
+open_stage 7_cts
+set_wire_rc -clock -layer M5
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# an overflow stops the stage, after the congestion by region is written
+set failed [catch {global_route -congestion_report_file $build_dir/reports/8_grt_congestion.rpt} message]
+write_congestion_regions 8_grt
+if {$failed} { error $message }
+
+estimate_parasitics -global_routing
+write_summary 8_grt "before repair"
+
+# repair on the global routes, which are updated for the cells that move
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/8_grt_congestion_repaired.rpt
+
+# the kit's LEF carries no antenna rules, so this is expected to find nothing
+repair_antennas -ratio_margin 30
+check_antennas
+
+estimate_parasitics -global_routing
+write_clock_arrivals 8_grt
+write_timing_reports 8_grt
+write_summary 8_grt
+save_stage 8_grt
