@@ -104,3 +104,6 @@ early-slice: place-slice
 
 # top
 include flow/top.mk
+
+# equivalence, routed checks and the whole sign-off
+include signoff.mk

@@ -1,21 +1,32 @@
 # continuous integration: the README's test command is 'make ci'
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan ci-equiv
 
 CI_OUT := build/ci
+CI_CHECKS := lock,design,bench,mutants,coverage
+# the function checks run beside the slice flow, which takes 8 of the 15 cores
+CI_SIGNOFF_JOBS := 6
 
-ci: ci-model ci-function ci-flow ci-early ci-floorplan
+ci: ci-model ci-function ci-flow ci-early ci-floorplan ci-equiv
 
 ci-model: lint
 	python3 model/test_model.py
 	bash tests/test_check_delivery.sh
 
 ci-function:
-	signoff run signoff/kdpd_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/kdpd_slice
-	signoff run signoff/kdpd_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/kdpd_top
+	signoff run signoff/kdpd_slice.toml --only $(CI_CHECKS) --out $(CI_OUT)/kdpd_slice -j $(CI_SIGNOFF_JOBS)
+	signoff run signoff/kdpd_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/kdpd_top -j $(CI_SIGNOFF_JOBS)
 
-ci-flow: place-slice place-top
+# The top's stages wait for the slice's final database and timing views, which they read, so
+# one graph orders both levels. A second make here would build the top's placement beside ci-early.
+ci-flow: finish-slice check-routed-slice check-routed-top
+	bash tests/test_check_routed.sh
 
 ci-early: early-slice early-top
 
-ci-floorplan: ci-flow
+ci-floorplan: place-slice place-top
 	bash tests/test_check_floorplan.sh
+
+# the equivalence targets build nothing, so they run after the flow
+ci-equiv: ci-flow
+	$(MAKE) --no-print-directory equiv-slice equiv-top
+	bash tests/test_equiv.sh

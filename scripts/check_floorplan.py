@@ -174,7 +174,9 @@ def read_def(path):
 
 
 def flow_settings(config, build_dir, names):
-    script = "set build_dir {%s}\nset design x\nsource {%s}\n" % (build_dir, config)
+    script = ("set build_dir {%s}\nset design x\n"
+              "if {![info exists ::env(FLOW_SLICE_BUILD)]} { set ::env(FLOW_SLICE_BUILD) build/kdpd_slice }\n"
+              "source {%s}\n") % (build_dir, config)
     for name in names:
         script += "if {[info exists %s]} { puts \"%s [string map {\\n { }} $%s]\" } else { puts %s }\n" % (name, name, name, name)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)

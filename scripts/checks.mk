@@ -47,3 +47,90 @@ test-checks:
 	$(CHECK_ENV) bash tests/test_xcheck.sh
 	$(CHECK_ENV) bash tests/test_scan_shift.sh
 	bash tests/test_lint.sh
+	SLICE_BUILD=$(SLICE_BUILD) bash tests/test_check_utilization.sh
+	SLICE_BUILD=$(SLICE_BUILD) TIMING_THREADS=$(TIMING_THREADS) bash tests/test_flat_timing.sh
+
+# flat timing, clock report and routed utilization
+TIMING_THREADS := 4
+TIMING_MODES := func scan_shift scan_capture
+TIMING_CORNERS := SS FF
+SLICE_REPORTS ?= $(SLICE_BUILD)/reports
+TOP_REPORTS ?= $(TOP_BUILD)/reports
+STA = sta -threads $(TIMING_THREADS) -no_splash -exit
+TIMING_SCRIPTS := scripts/timing_session.tcl scripts/flat_timing.tcl
+CLOCK_SCRIPTS := scripts/timing_session.tcl scripts/clock_report.tcl
+SLICE_INPUTS = $(wildcard $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef)
+TOP_INPUTS = $(wildcard $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef)
+
+.PHONY: flat-timing flat-timing-slice clock-report clock-report-slice check-utilization
+
+# $(1) run, $(2) mode, $(3) corner, $(4) script
+define timing_session
+@mkdir -p $(@D)/logs
+TIMING_RUN=$(1) SIGNOFF_MODE=$(2) TIMING_CORNER=$(3) TIMING_WORK=$(@D) SLICE_BUILD=$(SLICE_BUILD) TOP_BUILD=$(TOP_BUILD) \
+  $(STA) $(4) > $(@D)/logs/$(basename $(@F)).log 2>&1 || (tail -30 $(@D)/logs/$(basename $(@F)).log; exit 1)
+endef
+
+word_of = $(word $(1),$(subst -, ,$(2)))
+timing_files = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(1)/$(2)-$(mode)-$(corner).tsv))
+clock_files = $(foreach corner,$(TIMING_CORNERS),$(1)/$(2)-$(corner).txt)
+
+# one session for each mode and corner, where a missing input stops the session itself
+$(SLICE_REPORTS)/timing/slice-%.tsv: $(SLICE_INPUTS) constraints/kdpd_slice.sdc $(TIMING_SCRIPTS)
+	$(call timing_session,slice,$(call word_of,1,$*),$(call word_of,2,$*),scripts/flat_timing.tcl)
+
+$(TOP_REPORTS)/timing/top-%.tsv: $(TOP_INPUTS) constraints/kdpd_top.sdc $(TIMING_SCRIPTS)
+	$(call timing_session,top,$(call word_of,1,$*),$(call word_of,2,$*),scripts/flat_timing.tcl)
+
+$(TOP_REPORTS)/timing/flat-%.tsv: $(TOP_INPUTS) $(SLICE_INPUTS) constraints/kdpd_top.sdc $(TIMING_SCRIPTS)
+	$(call timing_session,flat,$(call word_of,1,$*),$(call word_of,2,$*),scripts/flat_timing.tcl)
+
+SLICE_TIMING := $(call timing_files,$(SLICE_REPORTS)/timing,slice)
+TOP_TIMING := $(call timing_files,$(TOP_REPORTS)/timing,top) $(call timing_files,$(TOP_REPORTS)/timing,flat)
+
+$(SLICE_REPORTS)/slice_timing.txt: $(SLICE_TIMING) scripts/timing_table.py
+	python3 scripts/timing_table.py $(SLICE_REPORTS)/timing --slice-summary $(SLICE_BUILD)/reports/runs.txt > $@
+
+$(TOP_REPORTS)/flat_timing.txt: $(SLICE_TIMING) $(TOP_TIMING) scripts/timing_table.py
+	python3 scripts/timing_table.py $(SLICE_REPORTS)/timing $(TOP_REPORTS)/timing --slice-summary $(SLICE_BUILD)/reports/runs.txt > $@
+
+flat-timing-slice: $(SLICE_REPORTS)/slice_timing.txt
+	@cat $<
+
+flat-timing: $(TOP_REPORTS)/flat_timing.txt
+	@cat $<
+
+# clock arrivals in mission mode, one session a corner
+$(SLICE_REPORTS)/clocks/slice-%.txt: $(SLICE_INPUTS) constraints/kdpd_slice.sdc $(CLOCK_SCRIPTS)
+	$(call timing_session,slice,func,$*,scripts/clock_report.tcl)
+
+$(TOP_REPORTS)/clocks/top-%.txt: $(TOP_INPUTS) constraints/kdpd_top.sdc $(CLOCK_SCRIPTS)
+	$(call timing_session,top,func,$*,scripts/clock_report.tcl)
+
+$(TOP_REPORTS)/clocks/flat-%.txt: $(TOP_INPUTS) $(SLICE_INPUTS) constraints/kdpd_top.sdc $(CLOCK_SCRIPTS)
+	$(call timing_session,flat,func,$*,scripts/clock_report.tcl)
+
+SLICE_CLOCKS := $(call clock_files,$(SLICE_REPORTS)/clocks,slice)
+TOP_CLOCKS := $(call clock_files,$(TOP_REPORTS)/clocks,top) $(call clock_files,$(TOP_REPORTS)/clocks,flat)
+
+$(SLICE_REPORTS)/clock_report.txt: $(SLICE_CLOCKS)
+	for file in $^; do cat $$file; echo; done > $@
+
+$(TOP_REPORTS)/clock_report.txt: $(SLICE_CLOCKS) $(TOP_CLOCKS)
+	for file in $^; do cat $$file; echo; done > $@
+
+clock-report-slice: $(SLICE_REPORTS)/clock_report.txt
+	@cat $<
+
+clock-report: $(TOP_REPORTS)/clock_report.txt
+	@cat $<
+
+# a flat session takes about 18 GB, so the sessions run one at a time
+.NOTPARALLEL: $(SLICE_REPORTS)/slice_timing.txt $(TOP_REPORTS)/flat_timing.txt \
+  $(SLICE_REPORTS)/clock_report.txt $(TOP_REPORTS)/clock_report.txt
+
+# routed slice against the plan's utilization bars
+check-utilization:
+	@mkdir -p $(SLICE_REPORTS)
+	@python3 scripts/check_utilization.py $(SLICE_BUILD)/final.def $(addprefix --lef ,$(SLICE_LEFS)) \
+	  > $(SLICE_REPORTS)/utilization.txt; status=$$?; cat $(SLICE_REPORTS)/utilization.txt; exit $$status

@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+MODES = ("func", "scan_shift", "scan_capture")
+
+
+class Report:
+    def __init__(self, level):
+        self.level = level
+        self.items = []
+
+    def add(self, key, good, text):
+        self.items.append(("%s:%s" % (self.level, key), good, text))
+
+
+def read_text(path):
+    if not os.path.isfile(path):
+        return None
+    with open(path, errors="replace") as handle:
+        return handle.read()
+
+
+def read_summary(path):
+    text = read_text(path)
+    if text is None:
+        return None
+    values = {}
+    for line in text.splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        values[words[0]] = words[1:]
+    return values
+
+
+def count(summary, name):
+    try:
+        return int(summary[name][0])
+    except (KeyError, IndexError, ValueError):
+        return None
+
+
+def judge_count(report, key, value, source, what):
+    if value is None:
+        report.add(key, False, "no count of %s in %s" % (what, source))
+    else:
+        report.add(key, value == 0, "%d %s" % (value, what))
+
+
+def check_layout(report, directory, mode):
+    path = os.path.join(directory, "routed_%s.txt" % mode)
+    summary = read_summary(path)
+    if summary is None:
+        report.add("routing:report", False, "%s is missing: run the routed report stage" % path)
+        return
+    placement_report = os.path.join(directory, "routed_%s_placement.rpt" % mode)
+    judge_count(report, "placement:legal", count(summary, "placement_faults"), path, "placement checks failed")
+    if os.path.isfile(placement_report) and os.path.getsize(placement_report) > 0:
+        report.add("placement:legal", False, "faults listed in %s" % placement_report)
+    judge_count(report, "macros:placed", count(summary, "macro_faults"), path, "macros outside the die or overlapping")
+    judge_count(report, "grid:supply_pins", count(summary, "unconnected_supply_pins"), path, "supply pins on no net")
+    judge_count(report, "routing:unrouted", count(summary, "unrouted_nets"), path, "nets of two or more pins without a wire")
+    check_parasitics(report, directory, mode)
+
+
+def check_slack(report, directory, mode):
+    path = os.path.join(directory, "routed_%s.txt" % mode)
+    summary = read_summary(path)
+    for check in ("setup", "hold"):
+        for corner in ("SS", "FF"):
+            key = "slack:%s/%s/%s" % (check, mode, corner)
+            try:
+                worst, total = (float(word) for word in summary["%s/%s" % (check, corner)][:2])
+            except (TypeError, KeyError, ValueError):
+                report.add(key, False, "no %s slack at %s in %s" % (check, corner, path))
+                continue
+            report.add(key, worst >= 0.0, "worst %.1f ps, total %.1f ps" % (worst, total))
+
+
+def check_sdc(report, directory, mode):
+    path = os.path.join(directory, "routed_%s_sdc.log" % mode)
+    text = read_text(path)
+    if text is None:
+        report.add("sdc:read/%s" % mode, False, "%s is missing" % path)
+        return
+    warnings = [line.strip() for line in text.splitlines() if re.match(r"\s*\[(WARNING|ERROR)\b", line)]
+    detail = "; first: %s" % warnings[0] if warnings else ""
+    report.add("sdc:read/%s" % mode, not warnings, "%d warnings while the SDC was read%s" % (len(warnings), detail))
+
+
+def check_setup(report, directory, mode):
+    path = os.path.join(directory, "routed_%s_check_setup.rpt" % mode)
+    text = read_text(path)
+    if text is None:
+        report.add("constrained:check_setup/%s" % mode, False, "%s is missing" % path)
+        return
+    # the report is empty when every check passes
+    lines = [line.strip() for line in text.splitlines() if line.strip()]
+    detail = "; first: %s" % lines[0] if lines else ""
+    report.add("constrained:check_setup/%s" % mode, not lines, "%d lines of findings%s" % (len(lines), detail))
+
+
+def check_parasitics(report, directory, mode):
+    path = os.path.join(directory, "routed_%s_parasitics.rpt" % mode)
+    text = read_text(path)
+    match = re.search(r"Found (\d+) partially unannotated drivers", text or "")
+    if match is None:
+        report.add("routing:open", False, "no count of partly annotated drivers in %s" % path)
+        return
+    report.add("routing:open", int(match.group(1)) == 0, "%s drivers whose loads the extraction reaches only in part" % match.group(1))
+
+
+def check_drc(report, path):
+    text = read_text(path)
+    if text is None:
+        report.add("routing:drc", False, "%s is missing" % path)
+        return
+    violations = re.findall(r"^violation type:\s*(.*)$", text, re.M)
+    if text.strip() and not violations:
+        report.add("routing:drc", False, "%s holds text but no violation could be read from it" % path)
+        return
+    kinds = {}
+    for kind in violations:
+        kinds[kind.strip()] = kinds.get(kind.strip(), 0) + 1
+    detail = ", ".join("%d %s" % (number, kind) for kind, number in sorted(kinds.items()))
+    report.add("routing:drc", not violations, "%d router violations in %s%s" % (
+        len(violations), os.path.basename(path), " (%s)" % detail if detail else ""))
+
+
+def read_pending(path):
+    rows = []
+    if not path:
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0].count(":") >= 1 and not words[0].startswith("early/"):
+                rows.append(words[0])
+    return rows
+
+
+def listed(key, rows):
+    name, check, item = key.split(":", 2)
+    for row in rows:
+        parts = row.split(":", 2)
+        if not fnmatch.fnmatchcase(name, parts[0]):
+            continue
+        if parts[1] != "*" and not fnmatch.fnmatchcase(check, parts[1]):
+            continue
+        if len(parts) == 3 and not fnmatch.fnmatchcase(item, parts[2]):
+            continue
+        return row
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="routed database of one level against its open items")
+    parser.add_argument("--level", required=True, help="design name, as in the pending keys")
+    parser.add_argument("--reports", required=True, help="report folder of the routed report stage")
+    parser.add_argument("--drc", required=True, help="violations report of the last detailed route")
+    parser.add_argument("--pending", help="open-items list")
+    parser.add_argument("--modes", nargs="+", default=MODES, help="modes of the report stage; the first also gives the layout")
+    args = parser.parse_args()
+
+    report = Report(args.level)
+    check_layout(report, args.reports, args.modes[0])
+    check_drc(report, args.drc)
+    for mode in args.modes:
+        check_sdc(report, args.reports, mode)
+        check_setup(report, args.reports, mode)
+        check_slack(report, args.reports, mode)
+
+    rows = read_pending(args.pending)
+    new = 0
+    open_items = 0
+    for key, good, text in report.items:
+        if good:
+            print("ok    %s  %s" % (key, text))
+            continue
+        row = listed(key, rows)
+        if row:
+            open_items += 1
+            print("OPEN  %s  %s (listed as %s)" % (key, text, row))
+        else:
+            new += 1
+            print("MISS  %s  %s" % (key, text))
+    if new:
+        print("check_routed: %s has %d misses not listed as open" % (args.level, new))
+        return 1
+    if open_items:
+        print("check_routed: %s misses only what is listed as open (%d)" % (args.level, open_items))
+        return 0
+    print("check_routed: %s passes every item" % args.level)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
