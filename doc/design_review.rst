@@ -160,4 +160,5 @@ Second round
        change.
      - medium
      - The outline is frozen only when the routed base reads 58.5% to 59.0%.
-     - Utilization script at base RTL freeze (not run yet).
+     - ``make check-utilization`` on the routed base: 58.97% at the frozen
+       outline (run 07), and the script fails outside the window.

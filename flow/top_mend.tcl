@@ -28,4 +28,7 @@ set left [mend_route_markers]
 puts "route markers left: $left"
 if {$left > 0} { error "$left route markers left after mending" }
 
+# the router's report of this stage comes before the mending, so the database is checked again
+drt::check_drc -output_file $build_dir/reports/10_mend_drc.rpt
+
 save_stage 10_mend

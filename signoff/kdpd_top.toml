@@ -46,3 +46,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops become scan flops after the floorplan and are stitched into chains 32 to 36 after global placement"
+
+# crossings between pclk and clk, and the asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_config.acknowledge", "u_apb_regs.u_config.request", "u_apb_regs.u_core_read.acknowledge", "u_apb_regs.u_core_read.request", "u_apb_regs.u_malformed.acknowledge", "u_apb_regs.u_malformed.request", "u_apb_regs.u_set_done.acknowledge", "u_apb_regs.u_set_done.request", "u_apb_regs.u_window_done.acknowledge", "u_apb_regs.u_window_done.request"]
+reason = "four-phase handshakes: each request and acknowledge toggles once per transfer and is taken through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_config.held", "u_apb_regs.u_core_read.held_select", "u_apb_regs.u_core_read.response", "u_apb_regs.u_core_read.response_error"]
+reason = "held words of the handshakes: the data stand still from before the request until after the acknowledge, and the receiving side loads them only on its synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+reason = "core reset, asserted asynchronously and released through three stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_regs.u_apb_reset.stage1"]
+reason = "APB reset, asserted asynchronously and released through three stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage3"]
+reason = "the synchronized core reset, which the APB side takes only through its own reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "scan_capture"]
+reason = "the scan inputs carry shift data only; outside shift scan_en is 0 and no register takes them"
+
+[[crossing]]
+scheme = "other"
+from = ["apb_paddr", "apb_penable", "apb_psel", "apb_pstrb", "apb_pwdata", "apb_pwrite", "apb_pprot", "presetn", "rst_n", "cap_data", "cap_valid", "cap_last", "coef_ready"]
+modes = ["scan_capture"]
+reason = "in scan capture the tester drives the functional inputs and holds them for a whole clk period around the one capture edge, which the constraints bound"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot*", "apb_pstrb*", "apb_pwdata*"]
+reason = "APB protection and strobes are ignored, since every register is written whole, and the data bits above each register's fields are not stored"
