@@ -152,8 +152,11 @@ Second round
      - Capture registers and ``cap_ready`` on a short clock branch near the
        ``clk`` pin, skew to the main tree budgeted both ways; the coefficient
        outputs likewise.
-     - Not built yet: the clock tree comes with the first routed pass. Sign-off
-       port budgets and the project's port-skew script cover it then.
+     - Sign-off's clocks check on the routed top (port registers within
+       their limit of the mean at every corner) and the top's latency
+       report: capture port 16.6 ps and coefficient port 10.8 ps off the
+       mean at SS (run 09). The capture inputs still miss setup by up to
+       227 ps after routing, which stands open.
    * - 14
      - A routed base accepted at 59.5% reaches 64.3% in the final, above the
        64% limit, and the miss shows only when the outline can no longer

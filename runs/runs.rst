@@ -23,7 +23,11 @@ run    level       stage reached           WNS (ps)   TNS (ns)    hold (ps)  ove
 07     slice       detailed route          -25.4       -9.39       +8.7        0         0      15,428
 07     slice       ECO, leakage bound 10   -8.3        -0.62       +8.6        0         0      15,430
 08     slice       ECO, sign-off slack     -6.0        -0.07       +5.8        --        0      15,309
+09     top         clock tree, repaired    -255.9     -41.9       +0.8        --        --     9,255
+09     top         global route            -187.4     -91.0       +0.8        0         --     10,296
+09     top         routed, mended          -224.7     -96.8       -7.4        --        0      10,296
+09     top         routed, sign-off        -226.6     --          met         --        --     --
 =====  ==========  ======================  =========  ==========  =========  ========  =====  ===========
 
 Records: ``run01_trial_synthesis.rst``, ``run02_slice_placement.rst``,
-``run03_slice_route.rst``, ``run04_top_placement.rst``, ``run05_function_checks.rst``, ``run06_slice_eco_and_signoff.rst``, ``run07_slice_freeze.rst``, ``run08_slice_signoff.rst``.
+``run03_slice_route.rst``, ``run04_top_placement.rst``, ``run05_function_checks.rst``, ``run06_slice_eco_and_signoff.rst``, ``run07_slice_freeze.rst``, ``run08_slice_signoff.rst``, ``run09_top_route.rst``.
