@@ -120,6 +120,15 @@ The structure and crossing failures came from a configuration without
 reasons, and are judged again only by the next whole run. The setup misses
 and the slices' minimum period stand in ``signoff/pending``.
 
-``routing``, ``drc``, ``levels``, ``goals`` and ``record`` had not ended when
-this record was written, 90 minutes into the run, so their verdicts are not
-recorded here.
+``routing`` and ``drc`` (the deck on 801 of 4,002 windows, 400,532 markers
+in rules that stock blocks break too) passed, and ``goals`` held
+``block_lane_cycles`` at 1,022. ``levels`` stays open because the slice's
+own run reads OPEN, and ``record`` has no row for the top yet::
+
+    figures: bench_block_cycles=511.1 synth_cells=34014 die_area_um2=3.899e+05
+      core_area_um2=3.8874e+05 cell_area_um2=9761.4 power_mw=712.33
+      setup_slack_ns=-0.22664 hold_slack_ns=0.001259
+    SIGNOFF FAIL kdpd_top (not signed off): 25 passed; failed: structure,
+      crossings, slack, record; open: levels
+
+The run took 97 minutes at ``-j 6``.
