@@ -378,18 +378,33 @@ def check_top(args, report):
 
     slices = {name: component for name, component in design["components"].items() if component["master"] == master}
     report.check(len(slices) == 2 * SLICE_COLUMNS, "top: %d slices" % (2 * SLICE_COLUMNS), "found %d" % len(slices))
+    # the arrangement alone: the channel widths are judged on their own below
     misplaced = []
+    column_x = {}
+    row_y = {}
     for name, component in sorted(slices.items()):
         number = int(re.search(r"(\d+)$", name).group(1))
         column = number % SLICE_COLUMNS
         south = number < SLICE_COLUMNS
-        expected = (x0 + channel + column * (width + channel),
-                    y0 + channel if south else y0 + 2 * channel + height,
-                    "N" if south else "FS")
-        found = (component["x"], component["y"], component["orient"])
-        if found != expected:
-            misplaced.append("%s at (%.3f, %.3f) %s, expected (%.3f, %.3f) %s" % (
-                name, found[0] / dbu, found[1] / dbu, found[2], expected[0] / dbu, expected[1] / dbu, expected[2]))
+        column_x.setdefault(column, set()).add(component["x"])
+        row_y.setdefault(south, set()).add(component["y"])
+        orient = "N" if south else "FS"
+        if component["orient"] != orient:
+            misplaced.append("%s is %s, expected %s" % (name, component["orient"], orient))
+    for column, xs in sorted(column_x.items()):
+        if len(xs) != 1:
+            misplaced.append("column %d at x %s" % (column, ", ".join("%.3f" % (x / dbu) for x in sorted(xs))))
+    for south, ys in sorted(row_y.items()):
+        if len(ys) != 1:
+            misplaced.append("%s row at y %s" % ("south" if south else "north",
+                                                  ", ".join("%.3f" % (y / dbu) for y in sorted(ys))))
+    if all(len(xs) == 1 for xs in column_x.values()):
+        order = [min(column_x[column]) for column in sorted(column_x)]
+        if order != sorted(order) or len(set(order)) != len(order):
+            misplaced.append("columns out of order")
+    if len(row_y.get(True, ())) == 1 and len(row_y.get(False, ())) == 1:
+        if min(row_y[True]) >= min(row_y[False]):
+            misplaced.append("slices 0-3 are not south of slices 4-7")
     report.check(not misplaced, "top: slices in two rows of columns, R0 south and MX north", "; ".join(misplaced))
 
     # the slice's pins must land on the top's routing tracks of their layer

@@ -33,17 +33,27 @@ fault() {
         status=1
         return
     fi
-    if ! grep -qF "ok    $item" "$work/clean.log"; then
-        echo "FAIL fault $name: '$item' is not ok on the placed design"
-        status=1
-        return
-    fi
+    local detail=$6
     python3 "$script" --level "$level" "--$level-def" "$broken" > "$work/$name.log"
     local code=$?
-    if [ $code -eq 1 ] && grep -qF "MISS  $item" "$work/$name.log"; then
-        echo "pass fault $name"
+    if grep -qF "ok    $item" "$work/clean.log"; then
+        if [ $code -eq 1 ] && grep -qF "MISS  $item" "$work/$name.log"; then
+            echo "pass fault $name"
+        else
+            echo "FAIL fault $name: expected exit 1 and a miss of '$item', got exit $code"
+            status=1
+        fi
+    elif [ -n "$detail" ] && grep -qF "MISS  $item" "$work/clean.log"; then
+        # a check that already misses on the placed design (an open item) must still name the new fault
+        if [ $code -eq 1 ] && grep -F "MISS  $item" "$work/$name.log" | grep -qF "$detail" \
+            && ! grep -F "MISS  $item" "$work/clean.log" | grep -qF "$detail"; then
+            echo "pass fault $name (on an open item, by its detail '$detail')"
+        else
+            echo "FAIL fault $name: expected exit 1 and '$detail' in the miss of '$item', got exit $code"
+            status=1
+        fi
     else
-        echo "FAIL fault $name: expected exit 1 and a miss of '$item', got exit $code"
+        echo "FAIL fault $name: '$item' is not ok on the placed design"
         status=1
     fi
 }
@@ -51,7 +61,7 @@ fault() {
 fault slice_moved top "top: slices in two rows of columns, R0 south and MX north" "$top_def" \
     '$2 == "u_slice_5" && $3 == "kdpd_slice" { $7 += 1000 } { print }'
 fault channel_narrowed top "top: every channel and margin is 12 um" "$top_def" \
-    '$2 == "u_slice_0" && $3 == "kdpd_slice" { $7 += 500 } { print }'
+    '$2 == "u_slice_0" && $3 == "kdpd_slice" { $7 += 500 } { print }' "vertical channel 11.500 um"
 fault slice_unmirrored top "top: slices in two rows of columns, R0 south and MX north" "$top_def" \
     '$2 == "u_slice_6" && $3 == "kdpd_slice" { $10 = "N" } { print }'
 fault pin_other_side top "top: pins on the edge of their interface" "$top_def" \
