@@ -1,4 +1,4 @@
-# each check runs on the netlists that the flow has made so far
+# the synthesized netlists where present, and the routed databases, which must exist
 SLICE_BUILD ?= build/kdpd_slice
 TOP_BUILD ?= build/kdpd_top
 CHECK_ENV = SIM_RUN='$(SIM_RUN)' SIM_NETLIST='$(SIM_NETLIST)'
@@ -16,30 +16,33 @@ check-slvt:
 	if [ -z "$$netlists" ]; then echo "check-slvt: no netlist yet" >&2; exit 1; fi; \
 	python3 scripts/check_slvt.py $$netlists
 
-# X-check of the RTL, then of the synthesized and placed netlists present
+# X-check of the RTL and the synthesized netlist, then of the routed database, which must exist
 xcheck-slice:
 	$(CHECK_ENV) scripts/run_xcheck.sh slice
-	@for netlist in $(wildcard $(SLICE_BUILD)/synth.v $(SLICE_BUILD)/6_placed.def); do \
+	@for netlist in $(wildcard $(SLICE_BUILD)/synth.v); do \
 	  $(CHECK_ENV) scripts/run_xcheck.sh slice $$netlist || exit 1; \
 	done
+	@[ -f $(SLICE_BUILD)/final.def ] || { echo "xcheck-slice: no $(SLICE_BUILD)/final.def, run make finish-slice" >&2; exit 1; }
+	$(CHECK_ENV) scripts/run_xcheck.sh slice $(SLICE_BUILD)/final.def
 
 xcheck-top:
 	$(CHECK_ENV) scripts/run_xcheck.sh top
 	@if [ -f $(TOP_BUILD)/synth.v ] && [ -f $(SLICE_BUILD)/synth.v ]; then \
 	  $(CHECK_ENV) scripts/run_xcheck.sh top $(TOP_BUILD)/synth.v $(SLICE_BUILD)/synth.v || exit 1; \
 	fi
-	@if [ -f $(TOP_BUILD)/6_placed.def ] && [ -f $(SLICE_BUILD)/6_placed.def ]; then \
-	  $(CHECK_ENV) scripts/run_xcheck.sh top $(TOP_BUILD)/6_placed.def $(SLICE_BUILD)/6_placed.def || exit 1; \
-	fi
+	@[ -f $(TOP_BUILD)/final.def ] && [ -f $(SLICE_BUILD)/final.def ] || \
+	  { echo "xcheck-top: no $(TOP_BUILD)/final.def or $(SLICE_BUILD)/final.def, run make finish-top" >&2; exit 1; }
+	$(CHECK_ENV) scripts/run_xcheck.sh top $(TOP_BUILD)/final.def $(SLICE_BUILD)/final.def
 
-# scan shift through the stitched, placed netlists
+# scan shift through the chains of the routed databases
 scan-shift-slice:
-	@[ -f $(SLICE_BUILD)/6_placed.def ] || { echo "scan-shift-slice: no $(SLICE_BUILD)/6_placed.def, run make place-slice" >&2; exit 1; }
-	$(CHECK_ENV) python3 scripts/scan_shift.py $(SLICE_BUILD)/6_placed.def
+	@[ -f $(SLICE_BUILD)/final.def ] || { echo "scan-shift-slice: no $(SLICE_BUILD)/final.def, run make finish-slice" >&2; exit 1; }
+	$(CHECK_ENV) python3 scripts/scan_shift.py $(SLICE_BUILD)/final.def
 
 scan-shift-top:
-	@[ -f $(TOP_BUILD)/6_placed.def ] || { echo "scan-shift-top: no $(TOP_BUILD)/6_placed.def, run make place-top" >&2; exit 1; }
-	$(CHECK_ENV) python3 scripts/scan_shift.py $(TOP_BUILD)/6_placed.def --block $(SLICE_BUILD)/6_placed.def
+	@[ -f $(TOP_BUILD)/final.def ] && [ -f $(SLICE_BUILD)/final.def ] || \
+	  { echo "scan-shift-top: no $(TOP_BUILD)/final.def or $(SLICE_BUILD)/final.def, run make finish-top" >&2; exit 1; }
+	$(CHECK_ENV) python3 scripts/scan_shift.py $(TOP_BUILD)/final.def --block $(SLICE_BUILD)/final.def
 
 # each check passes its good input and fails a broken copy
 test-checks:

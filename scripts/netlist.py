@@ -265,7 +265,9 @@ def read_def(path):
                 port_bits[def_name(words[1])] = direction + ("put" if direction in ("in", "out") else "")
             elif section == "NETS":
                 net = def_name(words[1])
-                for pin_owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement):
+                # the connections come before the first property, such as a routed net's wires
+                connections = statement.split(" + ")[0]
+                for pin_owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
                     if pin_owner == "PIN":
                         module.aliases.setdefault(def_name(pin), net)
                     else:
