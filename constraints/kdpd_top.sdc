@@ -125,17 +125,20 @@ if {$mode eq "scan_shift"} {
 # ports without a budget in a mode
 set shift_bound 6000
 if {$mode in {scan_shift scan_capture}} {
-  set idle_in [concat $cap_in $coef_in $apb_in]
-  set idle_out [concat $cap_out $coef_out $apb_out]
-  # the tester holds the functional inputs for a whole period in test modes, so they keep a
-  # bound of one clk period like the resets
+  set idle_in [concat $cap_in $coef_in]
+  set idle_out [concat $cap_out $coef_out]
+  # the tester holds the functional inputs for a whole period of the clock of their registers
+  # in test modes, so the stream ports keep a bound of one clk period like the resets
   set_max_delay -ignore_clock_latency $clk_period -from $idle_in
+  # and the APB ports, whose registers pclk clocks, one pclk period
+  set_max_delay -ignore_clock_latency $pclk_period -from $apb_in
   # and have no hold relation to either clock
-  set_false_path -hold -from $idle_in
+  set_false_path -hold -from [concat $idle_in $apb_in]
   # the tester reads the functional outputs no faster than it drives the inputs
   set_max_delay -ignore_clock_latency $clk_period -to $idle_out
+  set_max_delay -ignore_clock_latency $pclk_period -to $apb_out
   # with no hold relation
-  set_false_path -hold -to $idle_out
+  set_false_path -hold -to [concat $idle_out $apb_out]
 }
 if {$mode in {func scan_capture}} {
   set idle_in [concat $core_scan_in $apb_scan_in]

@@ -83,7 +83,7 @@ reason = "the scan inputs carry shift data only; outside shift scan_en is 0 and 
 
 [[crossing]]
 scheme = "other"
-from = ["apb_paddr", "apb_penable", "apb_psel", "apb_pstrb", "apb_pwdata", "apb_pwrite", "apb_pprot", "presetn", "rst_n", "cap_data", "cap_valid", "cap_last", "coef_ready"]
+from = ["apb_paddr", "apb_penable", "apb_psel", "apb_pstrb", "apb_pwdata", "apb_pwrite", "presetn", "rst_n", "cap_data", "cap_valid", "cap_last", "coef_ready"]
 modes = ["scan_capture"]
 reason = "in scan capture the tester drives the functional inputs and holds them for a whole clk period around the one capture edge, which the constraints bound"
 
