@@ -78,14 +78,26 @@ word_of = $(word $(1),$(subst -, ,$(2)))
 timing_files = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(1)/$(2)-$(mode)-$(corner).tsv))
 clock_files = $(foreach corner,$(TIMING_CORNERS),$(1)/$(2)-$(corner).txt)
 
-# one session for each mode and corner, where a missing input stops the session itself
-$(SLICE_REPORTS)/timing/slice-%.tsv: $(SLICE_INPUTS) constraints/kdpd_slice.sdc $(TIMING_SCRIPTS)
+# one session for each mode and corner, where a missing input stops the session itself; the
+# sessions rerun when the content of their inputs changes
+SLICE_VIEWS_ALL = $(wildcard $(SLICE_BUILD)/views/kdpd_slice_*.lib)
+
+$(SLICE_REPORTS)/timing/slice.stamp: FORCE
+	$(call stamp,$(SLICE_INPUTS) constraints/kdpd_slice.sdc $(TIMING_SCRIPTS))
+
+$(TOP_REPORTS)/timing/top.stamp: FORCE
+	$(call stamp,$(TOP_INPUTS) $(SLICE_VIEWS_ALL) constraints/kdpd_top.sdc $(TIMING_SCRIPTS))
+
+$(TOP_REPORTS)/timing/flat.stamp: FORCE
+	$(call stamp,$(TOP_INPUTS) $(SLICE_INPUTS) constraints/kdpd_top.sdc $(TIMING_SCRIPTS))
+
+$(SLICE_REPORTS)/timing/slice-%.tsv: $(SLICE_REPORTS)/timing/slice.stamp
 	$(call timing_session,slice,$(call word_of,1,$*),$(call word_of,2,$*),scripts/flat_timing.tcl)
 
-$(TOP_REPORTS)/timing/top-%.tsv: $(TOP_INPUTS) constraints/kdpd_top.sdc $(TIMING_SCRIPTS)
+$(TOP_REPORTS)/timing/top-%.tsv: $(TOP_REPORTS)/timing/top.stamp
 	$(call timing_session,top,$(call word_of,1,$*),$(call word_of,2,$*),scripts/flat_timing.tcl)
 
-$(TOP_REPORTS)/timing/flat-%.tsv: $(TOP_INPUTS) $(SLICE_INPUTS) constraints/kdpd_top.sdc $(TIMING_SCRIPTS)
+$(TOP_REPORTS)/timing/flat-%.tsv: $(TOP_REPORTS)/timing/flat.stamp
 	$(call timing_session,flat,$(call word_of,1,$*),$(call word_of,2,$*),scripts/flat_timing.tcl)
 
 SLICE_TIMING := $(call timing_files,$(SLICE_REPORTS)/timing,slice)
@@ -104,13 +116,22 @@ flat-timing: $(TOP_REPORTS)/flat_timing.txt
 	@cat $<
 
 # clock arrivals in mission mode, one session a corner
-$(SLICE_REPORTS)/clocks/slice-%.txt: $(SLICE_INPUTS) constraints/kdpd_slice.sdc $(CLOCK_SCRIPTS)
+$(SLICE_REPORTS)/clocks/slice.stamp: FORCE
+	$(call stamp,$(SLICE_INPUTS) constraints/kdpd_slice.sdc $(CLOCK_SCRIPTS))
+
+$(TOP_REPORTS)/clocks/top.stamp: FORCE
+	$(call stamp,$(TOP_INPUTS) $(SLICE_VIEWS_ALL) constraints/kdpd_top.sdc $(CLOCK_SCRIPTS))
+
+$(TOP_REPORTS)/clocks/flat.stamp: FORCE
+	$(call stamp,$(TOP_INPUTS) $(SLICE_INPUTS) constraints/kdpd_top.sdc $(CLOCK_SCRIPTS))
+
+$(SLICE_REPORTS)/clocks/slice-%.txt: $(SLICE_REPORTS)/clocks/slice.stamp
 	$(call timing_session,slice,func,$*,scripts/clock_report.tcl)
 
-$(TOP_REPORTS)/clocks/top-%.txt: $(TOP_INPUTS) constraints/kdpd_top.sdc $(CLOCK_SCRIPTS)
+$(TOP_REPORTS)/clocks/top-%.txt: $(TOP_REPORTS)/clocks/top.stamp
 	$(call timing_session,top,func,$*,scripts/clock_report.tcl)
 
-$(TOP_REPORTS)/clocks/flat-%.txt: $(TOP_INPUTS) $(SLICE_INPUTS) constraints/kdpd_top.sdc $(CLOCK_SCRIPTS)
+$(TOP_REPORTS)/clocks/flat-%.txt: $(TOP_REPORTS)/clocks/flat.stamp
 	$(call timing_session,flat,func,$*,scripts/clock_report.tcl)
 
 SLICE_CLOCKS := $(call clock_files,$(SLICE_REPORTS)/clocks,slice)
