@@ -11,11 +11,14 @@ LIMIT_PCT = 28.0
 def main():
     parser = argparse.ArgumentParser(description="SLVT share of the standard cells in a netlist")
     parser.add_argument("netlists", nargs="+", help="Verilog netlist or DEF")
+    parser.add_argument("--shown", action="append", default=[],
+                        help="netlist whose share is printed but not judged, such as a stage before the last repair")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="largest share allowed, percent")
     arguments = parser.parse_args()
 
     status = 0
-    for path in arguments.netlists:
+    for path in arguments.shown + arguments.netlists:
+        judged = path not in arguments.shown
         masters = netlist.count_masters(path)
         flavors = Counter()
         left_out = Counter()
@@ -34,12 +37,14 @@ def main():
             continue
         share = 100.0 * flavors["SL"] / cells
         verdict = "ok" if share <= arguments.limit else f"FAIL, over {arguments.limit:g}%"
+        if not judged:
+            verdict = "(shown, not judged)"
         counts = ", ".join(f"{name} {flavors[name]}" for name in netlist.FLAVORS)
         skipped = ", ".join(f"{count} {name}" for name, count in sorted(left_out.items()))
         print(f"{path}: SLVT {share:.1f}% of {cells} cells ({counts}) {verdict}")
         if skipped:
             print(f"  not counted: {skipped}")
-        if share > arguments.limit:
+        if judged and share > arguments.limit:
             status = 1
     return status
 

@@ -10,11 +10,14 @@ checks: lint check-slvt xcheck-slice xcheck-top scan-shift-slice scan-shift-top
 lint:
 	scripts/lint.sh
 
-# SLVT share of every synthesized and placed netlist present
+# SLVT share of each level's routed netlist, which must exist; the synthesized and placed
+# netlists are shown beside it, since the last timing repair swaps thresholds after placement
 check-slvt:
-	@netlists="$(wildcard $(SLICE_BUILD)/synth.v $(SLICE_BUILD)/6_placed.def $(TOP_BUILD)/synth.v $(TOP_BUILD)/6_placed.def)"; \
-	if [ -z "$$netlists" ]; then echo "check-slvt: no netlist yet" >&2; exit 1; fi; \
-	python3 scripts/check_slvt.py $$netlists
+	@for routed in $(SLICE_BUILD)/final.def $(TOP_BUILD)/final.def; do \
+	  [ -f $$routed ] || { echo "check-slvt: no $$routed, run make finish-top" >&2; exit 1; }; \
+	done
+	python3 scripts/check_slvt.py $(addprefix --shown ,$(wildcard $(foreach build,$(SLICE_BUILD) $(TOP_BUILD),\
+	  $(build)/synth.v $(build)/6_placed.def))) $(SLICE_BUILD)/final.def $(TOP_BUILD)/final.def
 
 # X-check of the RTL and the synthesized netlist, then of the routed database, which must exist
 xcheck-slice:

@@ -46,9 +46,16 @@ expect 0 "$work/small.v"
 sed 's/BUFx2_ASAP7_75t_L u4/BUFx2_ASAP7_75t_SL u4/' "$work/small.v" > "$work/small_broken.v"
 expect 1 "$work/small_broken.v"
 
-# the flow's netlists, with every LVT cell turned SLVT in the copy
-for netlist in build/kdpd_slice/synth.v build/kdpd_slice/6_placed.def; do
-    [ -f "$netlist" ] || continue
+# a share over the limit is printed but does not fail where it is only shown
+expect 0 --shown "$work/small_broken.v" "$work/small.v"
+
+# the judged routed netlist and the synthesized one, with every LVT cell turned SLVT in the copy
+for netlist in build/kdpd_slice/synth.v build/kdpd_slice/final.def; do
+    if [ ! -f "$netlist" ]; then
+        echo "FAIL $netlist is missing: build the slice first"
+        status=1
+        continue
+    fi
     expect 0 "$netlist"
     broken=$work/broken_$(basename "$netlist")
     sed 's/_ASAP7_75t_L\b/_ASAP7_75t_SL/g' "$netlist" > "$broken"
