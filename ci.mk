@@ -20,6 +20,7 @@ ci-function:
 # one graph orders both levels. A second make here would build the top's placement beside ci-early.
 ci-flow: finish-slice check-routed-slice check-routed-top
 	bash tests/test_check_routed.sh
+	bash tests/test_merge_gds.sh
 
 ci-early: early-slice early-top
 

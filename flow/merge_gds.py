@@ -24,7 +24,7 @@ empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.ce
 macros = sorted(name for name in empty if name.startswith("fake"))
 missing = sorted(set(empty) - set(macros))
 if missing:
-    raise SystemExit("cells without a layout: " + " ".join(missing))
+    raise RuntimeError("cells without a layout: " + " ".join(missing))
 
 layout.write(out)
 print(f"wrote {out}: top {top.name}, {layout.cells()} cells, empty macros {' '.join(macros)}")

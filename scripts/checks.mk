@@ -54,6 +54,8 @@ test-checks:
 	$(CHECK_ENV) bash tests/test_scan_shift.sh
 	bash tests/test_lint.sh
 	SLICE_BUILD=$(SLICE_BUILD) bash tests/test_check_utilization.sh
+	bash tests/test_merge_gds.sh
+	bash tests/test_check_floorplan.sh
 	SLICE_BUILD=$(SLICE_BUILD) TIMING_THREADS=$(TIMING_THREADS) bash tests/test_flat_timing.sh
 
 # flat timing, clock report and routed utilization
