@@ -44,6 +44,7 @@ proc write_clock_arrivals {stage} {
     [get_fanin -to [get_ports {coef_valid coef_data* coef_last}] -startpoints_only -only_cells]]
   set apb [all_registers -rise_clock pclk -edge_triggered -clock_pins]
 
+  file mkdir $::build_dir/reports
   set out [open $::build_dir/reports/${stage}_latency.rpt w]
   foreach scene $::corners {
     set stats [arrival_stats $registers $scene]
