@@ -74,6 +74,10 @@ set clock_cluster_size 24
 set setup_margin 10
 set route_setup_margin 0
 set hold_margin 8
+# Sign-off chooses the port budgets' reference register by its own rule, which at FF put the
+# capture inputs 9.7 ps nearer a hold miss than the layout's timing of the same database, so
+# the hold ECO keeps that much more.
+set eco_hold_margin 20
 
 # routing
 set signal_layers M2-M7

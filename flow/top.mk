@@ -10,7 +10,7 @@ TOP_PNR = FLOW_DESIGN=kdpd_top FLOW_BUILD=$(TOP_BUILD) FLOW_SLICE_BUILD=$(SLICE_
   FLOW_NETLIST=$(TOP_BUILD)/synth.v $(PNR)
 
 .PHONY: abstract-top synth-top floorplan-top scan-top power-top global-place-top stitch-top place-top \
-  cts-top global-route-top route-top finish-top picture-top picture-placed-top early-top validate-top check-floorplan
+  cts-top global-route-top route-top eco-top finish-top picture-top picture-placed-top early-top validate-top check-floorplan
 
 $(TOP_BUILD)/synth.stamp: FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl tools/tools.mk)
@@ -48,7 +48,8 @@ $(eval $(call top_stage,7_cts,top_cts,6_placed.odb,flow/summary.tcl flow/top_rep
 $(eval $(call top_stage,8_grt,top_global_route,7_cts.odb,flow/summary.tcl flow/top_reports.tcl))
 $(eval $(call top_stage,9_route,top_route,8_grt.odb,flow/summary.tcl))
 $(eval $(call top_stage,10_mend,top_mend,9_route.odb,flow/summary.tcl tools/pnr_hooks.tcl))
-$(eval $(call top_stage,final,top_finish,10_mend.odb,flow/summary.tcl flow/top_reports.tcl))
+$(eval $(call top_stage,11_eco,top_eco,10_mend.odb,flow/summary.tcl tools/pnr_hooks.tcl))
+$(eval $(call top_stage,final,top_finish,11_eco.odb,flow/summary.tcl flow/top_reports.tcl))
 
 # GDS from the kit's cell layouts, with the slice's own layout as a child cell
 TOP_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -97,6 +98,7 @@ $(eval $(call top_picture,routed,9_route))
 cts-top: $(TOP_BUILD)/7_cts.odb
 global-route-top: $(TOP_BUILD)/8_grt.odb
 route-top: $(TOP_BUILD)/9_route.odb
+eco-top: $(TOP_BUILD)/11_eco.odb
 finish-top: $(TOP_BUILD)/final.gds
 picture-top: $(TOP_BUILD)/reports/kdpd_top_routed.png
 picture-placed-top: $(TOP_BUILD)/reports/kdpd_top_placed.png
