@@ -138,8 +138,12 @@ def read_pending(path):
     with open(path) as handle:
         for line in handle:
             words = line.split()
-            if words and words[0].count(":") >= 1 and not words[0].startswith("early/"):
-                rows.append(words[0])
+            if not words or words[0].startswith("early/"):
+                continue
+            # rows under flow/ name what only the layout's own timing reads, and sign-off passes
+            key = words[0][len("flow/"):] if words[0].startswith("flow/") else words[0]
+            if key.count(":") >= 1:
+                rows.append(key)
     return rows
 
 

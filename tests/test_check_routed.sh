@@ -64,6 +64,14 @@ copy hold_miss
 sed -i 's|^hold/FF .*|hold/FF -3.2 -41.0|' "$work/hold_miss/routed_scan_shift.txt"
 expect hold_miss 1 slack:hold/scan_shift/FF "$work/hold_miss" "$work/hold_miss/drc.rpt"
 
+# the same miss under a row of the flow's own open items
+copy hold_flow_row
+sed -i 's|^hold/FF .*|hold/FF -3.2 -41.0|' "$work/hold_flow_row/routed_scan_shift.txt"
+cp "$work/pending" "$work/pending_good"
+printf 'flow/kdpd_slice:slack:hold/*  hold miss that only the layout timing reads\n' >> "$work/pending"
+expect hold_flow_row 0 "" "$work/hold_flow_row" "$work/hold_flow_row/drc.rpt"
+mv "$work/pending_good" "$work/pending"
+
 copy sdc_warning
 echo "[WARNING STA-0366] port 'cap_strobe' not found." > "$work/sdc_warning/routed_func_sdc.log"
 expect sdc_warning 1 sdc:read/func "$work/sdc_warning" "$work/sdc_warning/drc.rpt"
