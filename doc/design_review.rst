@@ -155,8 +155,8 @@ Second round
      - Sign-off's clocks check on the routed top (port registers within
        their limit of the mean at every corner) and the top's latency
        report: capture port 16.6 ps and coefficient port 10.8 ps off the
-       mean at SS (run 09). The capture inputs still miss setup by up to
-       227 ps after routing, which stands open.
+       mean at SS (run 09). After the hold ECO the capture inputs still
+       miss setup by up to 102.6 ps at sign-off, which stands open (run 11).
    * - 14
      - A routed base accepted at 59.5% reaches 64.3% in the final, above the
        64% limit, and the miss shows only when the outline can no longer

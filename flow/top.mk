@@ -93,7 +93,7 @@ $(TOP_BUILD)/reports/kdpd_top_$(1).png: $(TOP_BUILD)/$(2).odb flow/picture.tcl
 endef
 
 $(eval $(call top_picture,placed,6_placed))
-$(eval $(call top_picture,routed,9_route))
+$(eval $(call top_picture,routed,11_eco))
 
 cts-top: $(TOP_BUILD)/7_cts.odb
 global-route-top: $(TOP_BUILD)/8_grt.odb

@@ -27,7 +27,9 @@ run    level       stage reached           WNS (ps)   TNS (ns)    hold (ps)  ove
 09     top         global route            -187.4     -91.0       +0.8        0         --     10,296
 09     top         routed, mended          -224.7     -96.8       -7.4        --        0      10,296
 09     top         routed, sign-off        -226.6     --          met         --        --     --
+11     top         hold ECO, routed        -142.4     -43.7       -7.4        --        0      10,146
+11     top         hold ECO, sign-off      -154.4     --          +1.3        --        --     --
 =====  ==========  ======================  =========  ==========  =========  ========  =====  ===========
 
 Records: ``run01_trial_synthesis.rst``, ``run02_slice_placement.rst``,
-``run03_slice_route.rst``, ``run04_top_placement.rst``, ``run05_function_checks.rst``, ``run06_slice_eco_and_signoff.rst``, ``run07_slice_freeze.rst``, ``run08_slice_signoff.rst``, ``run09_top_route.rst``.
+``run03_slice_route.rst``, ``run04_top_placement.rst``, ``run05_function_checks.rst``, ``run06_slice_eco_and_signoff.rst``, ``run07_slice_freeze.rst``, ``run08_slice_signoff.rst``, ``run09_top_route.rst``, ``run10_mutant_survivors.rst``, ``run11_top_hold_eco.rst``.

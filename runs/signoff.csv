@@ -11,3 +11,20 @@ kdpd_slice,setup_slack_ns,-0.005978
 kdpd_slice,synth_cells,89752
 kdpd_slice,timed_endpoints,85581
 kdpd_slice,wire_length_um,771013
+kdpd_top,bench_block_cycles,511.1
+kdpd_top,bench_lanes,2
+kdpd_top,bench_solve_cycles,17923
+kdpd_top,block_lane_cycles,1022.2
+kdpd_top,cell_area_um2,9611.43
+kdpd_top,core_area_um2,388736
+kdpd_top,die_area_um2,389902
+kdpd_top,excepted_endpoints,7430
+kdpd_top,exceptions,18
+kdpd_top,hold_slack_ns,0.001259
+kdpd_top,max_delays_ns,21.24
+kdpd_top,period_ns,0.74
+kdpd_top,power_mw,712.08
+kdpd_top,setup_slack_ns,-0.154433
+kdpd_top,synth_cells,34014
+kdpd_top,timed_endpoints,92548
+kdpd_top,wire_length_um,764111
