@@ -111,8 +111,28 @@ rows of ``signoff/pending`` had nothing left under them: hold at FF and the
 unconstrained endpoints. The layout's own timing still reads both, so they
 now stand under ``flow/``, which only the routed check reads.
 
-Not done: the clock report of the final top, and a local run of CI's
-function checks (``ci-function``); the same checks passed in the whole runs
+Clock arrivals
+--------------
+
+``make clock-report`` on the final build, flat at SS in func (the top with
+the slices' netlists and parasitics):
+
+====================================  ======  =======  =======  =====
+clock pins                            count   mean     min      max
+====================================  ======  =======  =======  =====
+top's own registers                   14,603  594.5    556.2    621.6
+capture inputs, capturing             514     576.7    562.5    607.6
+top, launching to slice pins          864     579.9    561.4    601.4
+slices, capturing from their pins     2,768   549.8    528.9    579.0
+registers of ``u_slice_0``            13,075  549.3    536.9    566.7
+====================================  ======  =======  =======  =====
+
+Paths from the top into the slices see the capturing register from 34.8 ps
+before to 10.0 ps after the launching one, and paths out of the slices from
+8.4 ps before to 35.5 ps after. The capture registers stand 17.8 ps before
+the mean of the top's registers.
+
+Not done: a local run of CI's function checks (``ci-function``); the same checks passed in the whole runs
 of both levels. The rest of CI (``ci-model``, ``ci-flow``, ``ci-early``,
 ``ci-floorplan``, ``ci-equiv``) passed in a fresh clone in about 50
 minutes.
