@@ -34,11 +34,14 @@ module kdpd_top (
 
   // The second reset stage feeds the port registers, which close the ports
   // a cycle later, the third resets the top, and two more stages take it to
-  // the slices.
+  // the slices. The last stage has one register for each slice and one for
+  // the capture port, so that each drives one slice's pins: a single
+  // register reached the far slices 142 ps late at SS across the die.
   logic port_enable;
   logic core_rst_n;
   logic slice_reset_stage;
-  logic slice_rst_n;
+  logic [7:0] slice_rst_n;
+  logic capture_slices_ready;
 
   kdpd_reset_sync u_core_reset (
     .clk         (clk),
@@ -50,7 +53,8 @@ module kdpd_top (
 
   always_ff @(posedge clk) begin
     slice_reset_stage <= core_rst_n;
-    slice_rst_n <= slice_reset_stage;
+    slice_rst_n <= {8{slice_reset_stage}};
+    capture_slices_ready <= slice_reset_stage;
   end
 
   // slice ports
@@ -82,7 +86,7 @@ module kdpd_top (
 
   kdpd_slice u_slice_0 (
     .clk             (clk),
-    .rst_n           (slice_rst_n),
+    .rst_n           (slice_rst_n[0]),
     .slice_id        (3'd0),
     .cap_valid       (slice_cap_valid[0]),
     .cap_buf         (slice_cap_buf[0]),
@@ -118,7 +122,7 @@ module kdpd_top (
 
   kdpd_slice u_slice_1 (
     .clk             (clk),
-    .rst_n           (slice_rst_n),
+    .rst_n           (slice_rst_n[1]),
     .slice_id        (3'd1),
     .cap_valid       (slice_cap_valid[1]),
     .cap_buf         (slice_cap_buf[1]),
@@ -154,7 +158,7 @@ module kdpd_top (
 
   kdpd_slice u_slice_2 (
     .clk             (clk),
-    .rst_n           (slice_rst_n),
+    .rst_n           (slice_rst_n[2]),
     .slice_id        (3'd2),
     .cap_valid       (slice_cap_valid[2]),
     .cap_buf         (slice_cap_buf[2]),
@@ -190,7 +194,7 @@ module kdpd_top (
 
   kdpd_slice u_slice_3 (
     .clk             (clk),
-    .rst_n           (slice_rst_n),
+    .rst_n           (slice_rst_n[3]),
     .slice_id        (3'd3),
     .cap_valid       (slice_cap_valid[3]),
     .cap_buf         (slice_cap_buf[3]),
@@ -226,7 +230,7 @@ module kdpd_top (
 
   kdpd_slice u_slice_4 (
     .clk             (clk),
-    .rst_n           (slice_rst_n),
+    .rst_n           (slice_rst_n[4]),
     .slice_id        (3'd4),
     .cap_valid       (slice_cap_valid[4]),
     .cap_buf         (slice_cap_buf[4]),
@@ -262,7 +266,7 @@ module kdpd_top (
 
   kdpd_slice u_slice_5 (
     .clk             (clk),
-    .rst_n           (slice_rst_n),
+    .rst_n           (slice_rst_n[5]),
     .slice_id        (3'd5),
     .cap_valid       (slice_cap_valid[5]),
     .cap_buf         (slice_cap_buf[5]),
@@ -298,7 +302,7 @@ module kdpd_top (
 
   kdpd_slice u_slice_6 (
     .clk             (clk),
-    .rst_n           (slice_rst_n),
+    .rst_n           (slice_rst_n[6]),
     .slice_id        (3'd6),
     .cap_valid       (slice_cap_valid[6]),
     .cap_buf         (slice_cap_buf[6]),
@@ -334,7 +338,7 @@ module kdpd_top (
 
   kdpd_slice u_slice_7 (
     .clk             (clk),
-    .rst_n           (slice_rst_n),
+    .rst_n           (slice_rst_n[7]),
     .slice_id        (3'd7),
     .cap_valid       (slice_cap_valid[7]),
     .cap_buf         (slice_cap_buf[7]),
@@ -382,7 +386,7 @@ module kdpd_top (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .port_enable     (port_enable),
-    .slices_ready    (slice_rst_n),
+    .slices_ready    (capture_slices_ready),
     .scan_en         (scan_en),
     .cap_valid       (cap_valid),
     .cap_ready       (cap_ready),
