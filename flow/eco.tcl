@@ -66,6 +66,12 @@ write_summary 10_eco "early leaves"
 set eco_leakage_limit [expr {max($sizing_leakage_limit, 10)}]
 set_opt_config -limit_sizing_leakage $eco_leakage_limit
 
+# Here the scan flops may be sized (SDFHx1 to x4, same pins). A twiddle register at x1 drives
+# its leaf buffer with some 85 ps from clock to output at SS. Sizing them only in this stage
+# keeps the routed base inside its utilization window, which sizing from placement on left
+# by 0.8 points.
+unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_R SDFHx3_ASAP7_75t_R SDFHx4_ASAP7_75t_R}]
+
 # the margin covers the change in the rerouted wires' extraction
 set eco_setup_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap}
