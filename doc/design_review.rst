@@ -149,14 +149,15 @@ Second round
        not cover a clock that climbs to the die centre and back plus the
        slices' balance.
      - medium
-     - Capture registers and ``cap_ready`` on a short clock branch near the
-       ``clk`` pin, skew to the main tree budgeted both ways; the coefficient
-       outputs likewise.
+     - Planned: capture registers and ``cap_ready`` on a short clock branch
+       near the ``clk`` pin. Not built: the port budgets count from the mean
+       clock arrival of the registers, so a short branch would take the
+       capture registers away from it; they stay on the common tree.
      - Sign-off's clocks check on the routed top (port registers within
        their limit of the mean at every corner) and the top's latency
        report: capture port 16.6 ps and coefficient port 10.8 ps off the
-       mean at SS (run 09). After the hold ECO the capture inputs still
-       miss setup by up to 102.6 ps at sign-off, which stands open (run 11).
+       mean at SS (run 09). The capture inputs still miss setup at SS by up
+       to 105.6 ps at sign-off, which stands open (run 12).
    * - 14
      - A routed base accepted at 59.5% reaches 64.3% in the final, above the
        64% limit, and the miss shows only when the outline can no longer

@@ -128,4 +128,41 @@ register's own.
 Sign-off
 --------
 
-See the next sections, added when the whole runs ended.
+The slice's whole run (``-j 6``), on the rebuilt slice::
+
+    PASS  slack        54 of 54 items passed, 1049 s
+    PASS  clocks       15 of 15 items passed, 2030 s
+    PASS  drc          3 of 3 items passed, 1529 s
+    figures: ... cell_area_um2=15323 ... power_mw=85.853 period_ns=0.74
+      setup_slack_ns=0.00121 hold_slack_ns=0.005958
+    SIGNOFF PASS kdpd_slice: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+
+Its mutants check left the survivors 16, 20, 92, 97, 101, 104 and 108,
+answered in run 10.
+
+The top's whole run (``-j 6``, about 98 minutes), after the slice's::
+
+    OPEN  slack        49 of 51 items passed, 2503 s
+          fail setup/func/SS: -0.10558 ns, cap_data[343] to
+          u_capture.pin_data[343]$_DFF_P_/D; 552 of 30729 endpoints miss,
+          by 40.22 ns in all
+          fail setup/scan_capture/SS: -0.043291 ns,
+          u_tap_sum.column_real[0][0]$_DFF_P_/QN to
+          u_tap_sum.half_real[0][20]$_DFF_P_/D; 38 of 30725 endpoints miss
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... synth_cells=33856 ... cell_area_um2=9131.6 power_mw=711.95
+      setup_slack_ns=-0.10558 hold_slack_ns=0.001987
+    SIGNOFF OPEN kdpd_top (not signed off): 28 passed; open: slack
+
+Every other check passed, among them ``equiv``, ``crossings``, ``clocks``,
+``drc`` and hold in every mode and corner (worst +2.0 ps). The figures of
+both runs are in ``runs/signoff.csv``.
+
+The project's own checks on this build: equivalence of both final netlists
+to the RTL (``make equiv-slice equiv-top``, both proved), scan shift through
+all chains of both levels (37 chains at the top, 3,653 flops in the longest
+core chain), the four-state reset check at both levels, SLVT share (slice
+26.5%, top 6.6%) and the routed checks of both levels, which miss only what
+``signoff/pending`` lists. ``make check-utilization`` fails at 59.01%, as
+above. Flat timing: see below.

@@ -29,7 +29,11 @@ run    level       stage reached           WNS (ps)   TNS (ns)    hold (ps)  ove
 09     top         routed, sign-off        -226.6     --          met         --        --     --
 11     top         hold ECO, routed        -142.4     -43.7       -7.4        --        0      10,146
 11     top         hold ECO, sign-off      -154.4     --          +1.3        --        --     --
+12     slice       ECO, flops sized        +0.8        0.0        +7.7        0         0      15,443
+12     slice       sign-off                +1.2        0.0        +6.0        --        0      15,323
+12     top         global route            -112.9     -44.5       +0.5        0         --     9,682
+12     top         hold ECO, routed        -102.0     -36.7       +1.8        --        0      9,667
 =====  ==========  ======================  =========  ==========  =========  ========  =====  ===========
 
 Records: ``run01_trial_synthesis.rst``, ``run02_slice_placement.rst``,
-``run03_slice_route.rst``, ``run04_top_placement.rst``, ``run05_function_checks.rst``, ``run06_slice_eco_and_signoff.rst``, ``run07_slice_freeze.rst``, ``run08_slice_signoff.rst``, ``run09_top_route.rst``, ``run10_mutant_survivors.rst``, ``run11_top_hold_eco.rst``.
+``run03_slice_route.rst``, ``run04_top_placement.rst``, ``run05_function_checks.rst``, ``run06_slice_eco_and_signoff.rst``, ``run07_slice_freeze.rst``, ``run08_slice_signoff.rst``, ``run09_top_route.rst``, ``run10_mutant_survivors.rst``, ``run11_top_hold_eco.rst``, ``run12_reset_and_flop_sizing.rst``.
