@@ -165,4 +165,29 @@ all chains of both levels (37 chains at the top, 3,653 flops in the longest
 core chain), the four-state reset check at both levels, SLVT share (slice
 26.5%, top 6.6%) and the routed checks of both levels, which miss only what
 ``signoff/pending`` lists. ``make check-utilization`` fails at 59.01%, as
-above. Flat timing: see below.
+above.
+
+Flat timing
+-----------
+
+``make flat-timing`` on this build (both final netlists, the top's SPEF and
+each slice's by ``read_spef -path``), every mode at SS and FF:
+
+=============  ======  =============  ============  ==========  ============
+mode           corner  inside, alone  inside, flat  top, views  across, flat
+=============  ======  =============  ============  ==========  ============
+func setup     SS      +1.2           +1.2          -114.1      +4.8
+func setup     FF      +301.2         +295.0        +70.5       +305.1
+func hold      SS      +30.1          +30.1         +23.7       +49.2
+=============  ======  =============  ============  ==========  ============
+
+Flat timing agrees with each level's own timing at SS; inside the slices,
+FF setup reads 6.2 ps less flat, with some 300 ps to spare. Its slice-alone
+session, one corner loaded, reads +1.2 ps at SS as sign-off does, while the
+routed check, which loads SS and FF in one session, reads -18.5 ps on the
+same database; which setting of that session moves it was not found.
+
+Not done on this build: the clock arrival report (``make clock-report``)
+was stopped by a time limit of 40 minutes while the flat runs shared the
+machine, so the report in the build folder is still that of run 11. The CI
+pieces were not run locally on this build.
