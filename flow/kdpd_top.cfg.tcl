@@ -78,6 +78,10 @@ set hold_margin 8
 # capture inputs 9.7 ps nearer a hold miss than the layout's timing of the same database, so
 # the hold ECO keeps that much more.
 set eco_hold_margin 20
+# The setup ECO and the hold buffers' threshold swap read the sign-off extraction, whose
+# timing agrees with sign-off's within a picosecond (run 13), so small margins serve there.
+set eco_setup_margin 5
+set swap_hold_margin 3
 
 # routing
 set signal_layers M2-M7

@@ -49,7 +49,17 @@ $(eval $(call top_stage,8_grt,top_global_route,7_cts.odb,flow/summary.tcl flow/t
 $(eval $(call top_stage,9_route,top_route,8_grt.odb,flow/summary.tcl))
 $(eval $(call top_stage,10_mend,top_mend,9_route.odb,flow/summary.tcl tools/pnr_hooks.tcl))
 $(eval $(call top_stage,11_eco,top_eco,10_mend.odb,flow/summary.tcl tools/pnr_hooks.tcl))
-$(eval $(call top_stage,final,top_finish,11_eco.odb,flow/summary.tcl flow/top_reports.tcl))
+$(eval $(call top_stage,12_swap,top_swap,11_eco.odb 11_eco_rcx.spef,flow/summary.tcl flow/hold_swap.tcl))
+$(eval $(call top_stage,13_setup,top_setup_eco,12_swap.odb 11_eco_rcx.spef,flow/summary.tcl tools/pnr_hooks.tcl))
+$(eval $(call top_stage,14_swap,top_swap_again,13_setup.odb 13_setup_rcx.spef,flow/summary.tcl flow/hold_swap.tcl))
+$(eval $(call top_stage,final,top_finish,14_swap.odb,flow/summary.tcl flow/top_reports.tcl))
+
+# the sign-off extraction of a routed stage, from its DEF, for the stages that follow it
+TOP_EXTRACT_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_BUILD)/kdpd_slice.lef
+$(TOP_BUILD)/%_rcx.spef: $(TOP_BUILD)/%.odb flow/extract.tcl
+	EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" EXTRACT_DEF=$(TOP_BUILD)/$*.def EXTRACT_SPEF=$@ \
+	  openroad -no_splash -no_init -threads $(PNR_THREADS) -exit flow/extract.tcl > $(TOP_BUILD)/logs/$*_rcx.log 2>&1 || (tail -30 $(TOP_BUILD)/logs/$*_rcx.log; exit 1)
 
 # GDS from the kit's cell layouts, with the slice's own layout as a child cell
 TOP_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -93,12 +103,12 @@ $(TOP_BUILD)/reports/kdpd_top_$(1).png: $(TOP_BUILD)/$(2).odb flow/picture.tcl
 endef
 
 $(eval $(call top_picture,placed,6_placed))
-$(eval $(call top_picture,routed,11_eco))
+$(eval $(call top_picture,routed,14_swap))
 
 cts-top: $(TOP_BUILD)/7_cts.odb
 global-route-top: $(TOP_BUILD)/8_grt.odb
 route-top: $(TOP_BUILD)/9_route.odb
-eco-top: $(TOP_BUILD)/11_eco.odb
+eco-top: $(TOP_BUILD)/14_swap.odb
 finish-top: $(TOP_BUILD)/final.gds
 picture-top: $(TOP_BUILD)/reports/kdpd_top_routed.png
 picture-placed-top: $(TOP_BUILD)/reports/kdpd_top_placed.png

@@ -3,7 +3,7 @@ source [file dirname [info script]]/setup.tcl
 source $flow_dir/summary.tcl
 source $flow_dir/top_reports.tcl
 set ::clock_tree_built 1
-open_stage 11_eco
+open_stage 14_swap
 
 filler_placement $fill_cells
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
