@@ -49,7 +49,8 @@ $(1)/routed_report.stamp: FORCE $(1)/final.odb
 
 $(1)/reports/routed_%.txt: $(1)/routed_report.stamp
 	@mkdir -p $(1)/logs
-	SIGNOFF_MODE=$$* $$($(2)) flow/report_routed.tcl > $(1)/logs/report_routed_$$*.log 2>&1 || (tail -30 $(1)/logs/report_routed_$$*.log; exit 1)
+	SIGNOFF_MODE=$$* FLOW_CORNER=SS $$($(2)) flow/report_routed.tcl > $(1)/logs/report_routed_$$*.log 2>&1 || (tail -30 $(1)/logs/report_routed_$$*.log; exit 1)
+	SIGNOFF_MODE=$$* FLOW_CORNER=FF $$($(2)) flow/report_routed.tcl > $(1)/logs/report_routed_$$*_FF.log 2>&1 || (tail -30 $(1)/logs/report_routed_$$*_FF.log; exit 1)
 endef
 
 $(eval $(call routed_report,$(SLICE_BUILD),SLICE_PNR,$(SLICE_FLOW)))

@@ -19,7 +19,7 @@ write_summary $swap_to "before the swap, FF alone"
 # some 30% shorter at SS: on the capture inputs, whose hold chains are most of their path,
 # that is up to 85 ps (run 13). Each hold buffer takes SLVT, and then, path by path, those
 # ends that keep less than the margin at FF take their buffers back a step (SLVT to LVT,
-# LVT to RVT where they came from RVT), from the end of the path, until they keep it.
+# LVT to RVT), from the end of the path, until they keep it.
 # Cells of one function have the same outline and pins at every threshold, so no wire moves.
 set vt_steps {R L SL}
 proc vt_of {master} {
@@ -50,9 +50,9 @@ foreach inst [$block getInsts] {
   set parts [vt_of [[$inst getMaster] getName]]
   if {![llength $parts]} continue
   lassign $parts base vt
-  if {$vt eq "SL"} continue
-  dict set original $name [list $base $vt]
-  replace_cell [get_cells $name] ${base}_ASAP7_75t_SL
+  # every hold buffer may go back as far as RVT, whatever the repair gave it
+  dict set original $name [list $base R]
+  if {$vt ne "SL"} { replace_cell [get_cells $name] ${base}_ASAP7_75t_SL }
 }
 puts "swap: [dict size $original] hold buffers to SLVT"
 write_summary $swap_to "all hold buffers SLVT"

@@ -74,10 +74,10 @@ set clock_cluster_size 24
 set setup_margin 10
 set route_setup_margin 0
 set hold_margin 8
-# Sign-off chooses the port budgets' reference register by its own rule, which at FF put the
-# capture inputs 9.7 ps nearer a hold miss than the layout's timing of the same database, so
-# the hold ECO keeps that much more.
-set eco_hold_margin 20
+# The hold ECO trims the chains that the swap before it left with slack; it reads the sign-off
+# extraction and keeps a little more than the swap after it, which takes back a buffer's
+# threshold where the new routing came short.
+set eco_hold_margin 5
 # The setup ECO and the hold buffers' threshold swap read the sign-off extraction, whose
 # timing agrees with sign-off's within a picosecond (run 13), so small margins serve there.
 set eco_setup_margin 5

@@ -1,4 +1,8 @@
-set corners {SS FF}
+# One corner a session, as sign-off times them: with several corners loaded a clock's latency
+# can mix them. The SS session writes the summary with the layout checks, and the FF session
+# adds its slack to it.
+set corners [list $::env(FLOW_CORNER)]
+set corner $::env(FLOW_CORNER)
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 set mode $::env(SIGNOFF_MODE)
@@ -11,12 +15,29 @@ read_db $build_dir/final.odb
 # A pattern in the SDC that matches nothing is only a warning, so the SDC's messages are kept
 # apart. A first timing query links the libraries, whose own notes would otherwise land there too.
 worst_slack -max
-tee -file ${prefix}_sdc.log "read_sdc $sdc_file"
+set sdc_log ${prefix}_sdc.log
+if {$corner ne "SS"} { set sdc_log ${prefix}_${corner}_sdc.log }
+tee -file $sdc_log "read_sdc $sdc_file"
 source $platform_dir/setRC.tcl
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/final.spef
-}
+read_spef $build_dir/final.spef
+# the port budgets' reference register is chosen once the parasitics are in, as sign-off
+# reads the constraints after them
+read_sdc $sdc_file
 set block [ord::get_db_block]
+
+# the slack of this corner: setup is reported at SS and hold at FF
+proc write_slack {summary} {
+  puts $summary [format "setup/%s %.1f %.1f" $::corner [worst_slack -max] [total_negative_slack -max]]
+  puts $summary [format "hold/%s %.1f %.1f" $::corner [worst_slack -min] [total_negative_slack -min]]
+}
+if {$corner eq "FF"} {
+  report_checks -path_delay min -group_path_count 5 -digits 1 > ${prefix}_hold.rpt
+  set summary [open ${prefix}.txt a]
+  write_slack $summary
+  close $summary
+  puts [read [open ${prefix}.txt]]
+  exit
+}
 
 # endpoints without a check, unclocked registers, loops and lost generated clocks
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > ${prefix}_check_setup.rpt
@@ -76,9 +97,8 @@ foreach net [$block getNets] {
 # a driver whose loads the extraction reaches only in part sits on an open net
 report_parasitic_annotation -report_unannotated > ${prefix}_parasitics.rpt
 
-# slack at both corners
-report_checks -path_delay max -scenes SS -group_path_count 5 -digits 1 > ${prefix}_setup.rpt
-report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 > ${prefix}_hold.rpt
+# slack at this corner
+report_checks -path_delay max -group_path_count 5 -digits 1 > ${prefix}_setup.rpt
 
 set summary [open ${prefix}.txt w]
 puts $summary "placement_faults $placement_faults"
@@ -88,9 +108,6 @@ puts $summary "unconnected_supply_pins [llength $open_supply]"
 foreach pin [lrange $open_supply 0 19] { puts $summary "# $pin" }
 puts $summary "unrouted_nets [llength $unrouted]"
 foreach name [lrange $unrouted 0 19] { puts $summary "# $name" }
-foreach corner $corners {
-  puts $summary [format "setup/%s %.1f %.1f" $corner [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner]]
-  puts $summary [format "hold/%s %.1f %.1f" $corner [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
-}
+write_slack $summary
 close $summary
 puts [read [open ${prefix}.txt]]

@@ -2,6 +2,7 @@ set corners {FF}
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/summary.tcl
 source $::env(FLOW_HOOKS)
+source $flow_dir/top_extract.tcl
 set ::clock_tree_built 1
 
 # Hold on the capture and coefficient inputs is judged here as sign-off judges it, at FF alone
@@ -9,18 +10,15 @@ set ::clock_tree_built 1
 # corners at once, and the earlier repairs left the capture inputs 39 ps and more of hold slack
 # at FF, which cost them up to 240 ps of setup at SS.
 set ::env(SIGNOFF_MODE) func
-open_stage 10_mend
+open_stage 11_swap
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
-# The port budgets' reference register is chosen when the constraints are read, so they are
-# read again after each extraction, as sign-off reads them after the parasitics.
+# Each extraction is the sign-off one (flow/top_extract.tcl): on the same routing the layout
+# tool's own read the capture inputs' hold up to 9 ps better (run 13).
 proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/$name.spef
-  read_spef $::build_dir/$name.spef
-  read_sdc $::sdc_file
+  read_signoff_extraction $name
 }
 
 # the buffer that alone drives a pin, or NULL
@@ -66,8 +64,8 @@ proc surplus_hold_buffers {block} {
   return [lsort -unique $surplus]
 }
 
-read_extraction 11_eco_before
-write_summary 11_eco "before the edits, FF alone"
+read_extraction 12_eco_before
+write_summary 12_eco "before the edits, FF alone"
 
 foreach pass {1 2} {
   global_route -start_incremental
@@ -78,13 +76,13 @@ foreach pass {1 2} {
     break
   }
   remove_buffers {*}$surplus
-  global_route -end_incremental -congestion_report_file $build_dir/reports/11_eco_congestion.rpt
-  detailed_route -top_routing_layer $top_routing_layer -output_drc $build_dir/reports/11_eco_route_drc.rpt -verbose 1
+  global_route -end_incremental -congestion_report_file $build_dir/reports/12_eco_congestion.rpt
+  detailed_route -top_routing_layer $top_routing_layer -output_drc $build_dir/reports/12_eco_route_drc.rpt -verbose 1
   set left [mend_route_markers]
   if {$left > 0} { error "$left route markers left after the ECO's route" }
-  read_extraction 11_eco
-  write_summary 11_eco "pass $pass routed, FF alone"
+  read_extraction 12_eco_pass$pass
+  write_summary 12_eco "pass $pass routed, FF alone"
 }
 
-drt::check_drc -output_file $build_dir/reports/11_eco_drc.rpt
-save_stage 11_eco
+drt::check_drc -output_file $build_dir/reports/12_eco_drc.rpt
+save_stage 12_eco

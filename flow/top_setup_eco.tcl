@@ -5,12 +5,11 @@ source $::env(FLOW_HOOKS)
 set ::clock_tree_built 1
 
 # Setup at SS is repaired here as sign-off judges it: SS alone, in mission mode, on the
-# parasitics of the sign-off extraction of the hold ECO's routing, which the threshold swap
-# before this stage left as it was.
+# parasitics of the sign-off extraction of the hold ECO's routing.
 set ::env(SIGNOFF_MODE) func
-open_stage 12_swap
+open_stage 12_eco
 set block [ord::get_db_block]
-read_spef $build_dir/11_eco_rcx.spef
+read_spef $build_dir/12_eco_rcx.spef
 # the port budgets' reference register is chosen once the parasitics are in
 read_sdc $sdc_file
 write_summary 13_setup "before repair, SS alone"
@@ -50,8 +49,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -start_incremental
 
-# The hold buffers stay as the swap before this stage left them: the swap judges them at
-# FF, which this repair can't see at SS alone.
+# The hold buffers stay as the swap and the hold ECO before this stage left them: they are
+# judged at FF, which this repair can't see at SS alone.
 set hold_buffers [get_cells -quiet hold*]
 puts "eco: [llength $hold_buffers] hold buffers kept as they are"
 set_dont_touch $hold_buffers

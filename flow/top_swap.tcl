@@ -1,3 +1,3 @@
-# hold buffers to faster thresholds after the hold ECO, before the setup ECO
-set swap_stages {11_eco 12_swap 11_eco_rcx.spef}
+# hold buffers to faster thresholds on the mended route, before the hold ECO trims the chains
+set swap_stages {10_mend 11_swap 10_mend_rcx.spef}
 source [file dirname [info script]]/hold_swap.tcl
