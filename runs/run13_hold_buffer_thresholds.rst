@@ -165,6 +165,24 @@ top, the four-state reset check of the top, the top's final netlist proved
 equal to the RTL (``make equiv-top``), and the SLVT share of the top at
 27.5% of 54,035 cells against the limit of 28%.
 
+Flat timing
+-----------
+
+``make flat-timing`` on this build (both final netlists with the layout
+tool's SPEF files, every mode at SS and FF)::
+
+    check  mode          corner  inside, alone  inside, flat  top, views  top, flat  across, flat
+    setup  func          SS      1.2            1.2           -46.7       -46.7      9.0
+    setup  func          FF      301.2          295.0         83.0        83.0       313.7
+    setup  scan_capture  SS      1.2            1.2           2.9         2.9        9.0
+    hold   func          FF      7.7            7.7           0.2         0.2        22.6
+
+Flat timing agrees with each level's own timing. Its top reads -46.7 ps at
+SS and +0.2 ps of hold at FF because it reads the layout tool's extraction,
+which the sign-off parasitics put at -38.5 and +2.0 ps. The clock arrival
+report (``make clock-report``) was not run on this build: it was stopped to
+leave memory to the sign-off runs, and the session's time ran out.
+
 The slice's routed check
 ------------------------
 
