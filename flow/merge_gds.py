@@ -26,5 +26,9 @@ missing = sorted(set(empty) - set(macros))
 if missing:
     raise RuntimeError("cells without a layout: " + " ".join(missing))
 
-layout.write(out)
+# no timestamps, so that the same layout always gives the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"wrote {out}: top {top.name}, {layout.cells()} cells, empty macros {' '.join(macros)}")

@@ -40,5 +40,9 @@ if missing:
 if len(layout.top_cells()) != 1:
     raise RuntimeError("more than one top cell: " + " ".join(cell.name for cell in layout.top_cells()))
 
-layout.write(out)
+# no timestamps, so that the same layout always gives the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"wrote {out}: top {top.name}, {layout.cells()} cells, slice from {block}, empty macros {' '.join(macros)}")
