@@ -16,14 +16,102 @@ foreach region [$block getRegions] {
 buffer_ports -inputs -outputs
 detailed_placement
 
+# Sign-off wants a buffer at each port that switches. Setup repair takes out buffers where that
+# gains time, and without hold chains the capture inputs lost theirs (run 14), so the nets
+# between the ports and their buffers are kept as they are; the buffers may still be sized.
+set kept_port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in {clk pclk}} continue
+  $net setDoNotTouch 1
+  incr kept_port_nets
+}
+puts "port nets kept: $kept_port_nets"
+
 set_wire_rc -clock -layer M5
+
+# The capture input registers get a branch of their own (the plan, port budgets). The capture
+# inputs may change from the mean clock arrival of the registers up to 480 ps after it, so the
+# data stand still only in the last 260 ps of the period. A register at the mean samples at the
+# very start of the next change and needs a chain of hold buffers, which the slow corner then
+# pays about two times over (run 13). Sampled some 60 ps before the mean at SS on the placement's
+# estimate, the registers take the data with only their input buffer. The 5% derates on both
+# clock paths then bind hold at SS as much as setup: on the routed top the capture inputs kept
+# about 11 ps of setup and 9 ps of hold at SS, and 12 ps of hold at FF, where one delay buffer
+# more or less moves some 24 ps at SS (run 14). Their clock pins leave the clock net before the
+# main tree is built, so that the builder does not balance them with the other registers.
+set capture_net [odb::dbNet_create $block clk_capture]
+$capture_net setSigType CLOCK
+set capture_registers {}
+set capture_cells [get_fanout -from [get_ports {cap_valid cap_data* cap_last}] -endpoints_only -only_cells]
+foreach inst $capture_cells {
+  set db_inst [sta::sta_to_db_inst $inst]
+  foreach iterm [$db_inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+      $iterm disconnect
+      $iterm connect $capture_net
+      lappend capture_registers $db_inst
+    }
+  }
+}
+puts "capture branch: [llength $capture_registers] registers"
 
 # The slices' clock pins are sinks like the registers. Their views carry the slice's own tree
 # (max_clock_tree_path), so the builder reaches them that much earlier than the top's registers.
-# The port registers stay on the common tree, which keeps them within 20 ps of the mean of all
-# registers at SS and FF against the 37 ps that sign-off allows. Separate branches for the capture
-# registers, built in trials, spread them over 60 ps and more.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size
+
+# the branch: a root buffer on the clock port's net beside the pin, and a tree of its own
+set clock_net [[$block findBTerm clk] getNet]
+set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2}]
+set pin_y [expr {[$clock_pin_box yMax] + [ord::microns_to_dbu 4.0]}]
+set master_db [ord::get_db]
+proc capture_buffer {name master x y input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [$::master_db findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+set branch_net [odb::dbNet_create $block clk_capture_root]
+$branch_net setSigType CLOCK
+capture_buffer capture_clkbuf_root $clock_root_buffer $pin_x $pin_y $branch_net $capture_net
+set delay_head [capture_buffer capture_clkbuf_delay_0 BUFx4_ASAP7_75t_L $pin_x $pin_y $clock_net $branch_net]
+detailed_placement
+clock_tree_synthesis -clk_nets clk_capture -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size
+
+# Delay buffers ahead of the branch's root until its registers sit no more than the offset
+# before the mean of the other registers at SS, on the placement's estimate. Each buffer adds
+# about 24 ps at SS and 16 at FF.
+set capture_offset 65.0
+set capture_clock_pins [register_clock_pins $capture_cells]
+set other_clock_pins {}
+set index 0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if {[get_property [$pin instance] is_macro]} continue
+  if {[string match "u_capture.pin_*" [get_full_name [$pin instance]]]} continue
+  if {[incr index] % 10 == 0} { lappend other_clock_pins $pin }
+}
+set delay_count 1
+while {1} {
+  estimate_parasitics -placement
+  set main [lindex [arrival_stats $other_clock_pins [lindex $corners 0]] 1]
+  set branch [lindex [arrival_stats $capture_clock_pins [lindex $corners 0]] 1]
+  puts [format "capture branch: %d delay buffers, registers %.1f, branch %.1f, %.1f before" \
+    $delay_count $main $branch [expr {$main - $branch}]]
+  if {$main - $branch <= $capture_offset || $delay_count >= 40} break
+  # one more buffer between the clock net and the chain's head
+  set net [odb::dbNet_create $block clk_capture_delay_$delay_count]
+  $net setSigType CLOCK
+  [$delay_head findITerm A] disconnect
+  [$delay_head findITerm A] connect $net
+  set delay_head [capture_buffer capture_clkbuf_delay_$delay_count BUFx4_ASAP7_75t_L $pin_x $pin_y $clock_net $net]
+  incr delay_count
+}
+detailed_placement
 
 # port budgets follow the built tree
 set ::clock_tree_built 1

@@ -91,3 +91,8 @@ reason = "in scan capture the tester drives the functional inputs and holds them
 what = "unread_input"
 names = ["apb_pprot*", "apb_pstrb*", "apb_pwdata*"]
 reason = "APB protection and strobes are ignored, since every register is written whole, and the data bits above each register's fields are not stored"
+
+# the capture input registers sit on a clock branch of their own, sampled before the mean
+[[timing.offset]]
+name = ["u_capture.pin_data*", "u_capture.pin_valid*", "u_capture.pin_last*"]
+reason = "the capture inputs may change up to 480 ps after the mean clock arrival and stand still only in the last 260 ps of the period, so their first registers are clocked from a branch taken beside the clk pin that reaches them some 85 ps before the mean at SS; their next stage is on the main tree and has the period less the offset for setup and hold buffers for the rest (Kindu-DPD implementation plan, Port budgets)"
