@@ -37,7 +37,7 @@ proc driver_buffer {iterm} {
 
 # From each register that a capture or coefficient input reaches, back towards the pin, a hold
 # buffer goes while the worst hold slack of that register at FF keeps the ECO's margin. Only
-# buffers that drive a single pin go, and the input buffers stay. The delay of a buffer is taken
+# buffers that drive a single pin go, and the buffer at the pin stays. The delay of a buffer is taken
 # as its own arc, which leaves out its wire, so a second pass finds what the first left.
 proc surplus_hold_buffers {block} {
   set surplus {}
@@ -54,6 +54,8 @@ proc surplus_hold_buffers {block} {
       if {$buffer eq "NULL"} break
       set name [$buffer getName]
       set iterm [$buffer findITerm A]
+      # the buffer at the pin stays, whatever its name: sign-off wants one at each port
+      if {[llength [[$iterm getNet] getBTerms]]} break
       if {![string match hold* $name]} continue
       set delay [expr {[get_property [get_pins $name/Y] arrival_min] - [get_property [get_pins $name/A] arrival_min]}]
       if {$delay > $slack} break

@@ -55,7 +55,7 @@ set hold_buffers [get_cells -quiet hold*]
 puts "eco: [llength $hold_buffers] hold buffers kept as they are"
 set_dont_touch $hold_buffers
 # The capture registers keep their size too: a larger one has less setup and more hold time,
-# and their hold chains already stand at the margin, which the next swap can't restore.
+# and their inputs' hold at SS and FF is set by their clock branch, which this stage can't see.
 set port_registers [get_cells -quiet {u_capture.pin_*}]
 set_dont_touch $port_registers
 
@@ -119,7 +119,7 @@ write_summary 13_setup "logic on late paths SLVT"
 unset_dont_touch $hold_buffers
 unset_dont_touch $port_registers
 # The capture registers keep their size too: a larger one has less setup and more hold time,
-# and their hold chains already stand at the margin, which the next swap can't restore.
+# and their inputs' hold at SS and FF is set by their clock branch, which this stage can't see.
 set port_registers [get_cells -quiet {u_capture.pin_*}]
 set_dont_touch $port_registers
 
