@@ -19,7 +19,7 @@ set sdc_log ${prefix}_sdc.log
 if {$corner ne "SS"} { set sdc_log ${prefix}_${corner}_sdc.log }
 tee -file $sdc_log "read_sdc $sdc_file"
 source $platform_dir/setRC.tcl
-read_spef $build_dir/final.spef
+read_spef $build_dir/$::env(FLOW_SPEF)
 # the port budgets' reference register is chosen once the parasitics are in, as sign-off
 # reads the constraints after them
 read_sdc $sdc_file
