@@ -149,15 +149,15 @@ Second round
        not cover a clock that climbs to the die centre and back plus the
        slices' balance.
      - medium
-     - Planned: capture registers and ``cap_ready`` on a short clock branch
-       near the ``clk`` pin. Not built: the port budgets count from the mean
-       clock arrival of the registers, so a short branch would take the
-       capture registers away from it; they stay on the common tree.
-     - Sign-off's clocks check on the routed top (port registers within
-       their limit of the mean at every corner) and the top's latency
-       report: capture port 16.6 ps and coefficient port 10.8 ps off the
-       mean at SS (run 09). The capture inputs still miss setup at SS by up
-       to 105.6 ps at sign-off, which stands open (run 12).
+     - The capture input registers are clocked from a branch of their own,
+       taken at the ``clk`` pin, that reaches them some 60 ps before the
+       mean clock arrival at SS, so that they sample inside the inputs'
+       still window with no hold chain; they are listed to sign-off as
+       registers clocked apart for pin timing. ``cap_ready`` comes from
+       registers on the main tree, where its output budget is met.
+     - Sign-off slack of the routed top in every mode at SS and FF and the
+       top's latency report (run 14); before the branch, on the common
+       tree, the capture inputs missed setup at SS by 38.5 ps (run 13).
    * - 14
      - A routed base accepted at 59.5% reaches 64.3% in the final, above the
        64% limit, and the miss shows only when the outline can no longer

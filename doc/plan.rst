@@ -64,13 +64,19 @@ Port budgets
 The capture port has 740 - 480 - 25 = 235 ps inside the block for a path from
 a pin to the first register, and the same from the ``cap_ready`` register to
 its pin. The first capture register therefore stands at the pin, and
-``cap_ready`` comes straight from a register beside it. The capture input
-registers and the ``cap_ready`` register are clocked from a short branch of
-the clock tree taken near the ``clk`` pin at the south centre, so that their
-insertion delay stays small, and the skew between that branch and the main
-tree is budgeted in both directions at the next register stage. The
-coefficient port has 740 - 300 - 25 = 415 ps, and its output registers stand
-beside the east pins on a branch balanced the same way.
+``cap_ready`` comes straight from a register beside it. The port budgets
+count from the mean clock arrival of the registers, so the capture inputs
+may change from the mean up to 480 ps after it and stand still only in the
+last 260 ps of the period. The capture input registers are therefore clocked
+from a branch of their own, taken at the ``clk`` pin at the south centre,
+with delay buffers ahead of its root so that the registers sample some 60 ps
+before the mean at SS: inside the still window at both corners, with no hold
+chain on the inputs. The skew between that branch and the main tree falls
+on the next register stage, which has the period less the offset for setup
+and takes hold buffers for the rest. The ``cap_ready`` registers
+(``ready`` and ``pin_enable``) stay on the main tree, since their output
+budget is met there. The coefficient port has 740 - 300 - 25 = 415 ps, and
+its registers stay on the main tree, balanced with the others.
 
 Resets
 ------

@@ -38,7 +38,7 @@ set_wire_rc -clock -layer M5
 # pays about two times over (run 13). Sampled some 60 ps before the mean at SS on the placement's
 # estimate, the registers take the data with only their input buffer. The 5% derates on both
 # clock paths then bind hold at SS as much as setup: on the routed top the capture inputs kept
-# about 11 ps of setup and 9 ps of hold at SS, and 12 ps of hold at FF, where one delay buffer
+# about 12 ps of setup and 9 ps of hold at SS, and 12 ps of hold at FF, where one delay buffer
 # more or less moves some 24 ps at SS (run 14). Their clock pins leave the clock net before the
 # main tree is built, so that the builder does not balance them with the other registers.
 set capture_net [odb::dbNet_create $block clk_capture]
