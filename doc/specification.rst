@@ -143,9 +143,9 @@ and channel. The top returns each output to exactly one slice, or to none
 ``bin_start`` is high at the slices' ``bin_`` ports. The value reaches slice
 ``d`` on its ``bin_data`` port in cycle ``B + j + delay``:
 
-===========  ===========================  =========  ======  =================
+============ ===========================  =========  ======  =================
 position     output ``q``                 slice      delay   role
-===========  ===========================  =========  ======  =================
+============ ===========================  =========  ======  =================
 step 64      ``q = 4..7``                 ``q``      0       own, pair 0
 step 64      ``q = 0..3``                 ``7 - q``  1       mirror, pair 0
 step 0       ``q = 0..3``                 ``q``      0       own, pair 0
@@ -154,7 +154,7 @@ step 0       ``q = 4``                    none
 step 1..63   all ``q``                    ``q``      ``D``   own, pair ``k``
 step 65..127 all ``q``                    ``7 - q``  ``D``   mirror, pair
                                                              ``128 - step``
-===========  ===========================  =========  ======  =================
+============ ===========================  =========  ======  =================
 
 ``D`` is 0 for slices 4 to 7 and 1 for slices 0 to 3, which run one cycle
 behind because their special pair's mirror takes the cycle after its own bin.

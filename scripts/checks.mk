@@ -68,7 +68,7 @@ STA = sta -threads $(TIMING_THREADS) -no_splash -exit
 TIMING_SCRIPTS := scripts/timing_session.tcl scripts/flat_timing.tcl
 CLOCK_SCRIPTS := scripts/timing_session.tcl scripts/clock_report.tcl
 SLICE_INPUTS = $(wildcard $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef)
-TOP_INPUTS = $(wildcard $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef)
+TOP_INPUTS = $(wildcard $(TOP_BUILD)/final.v $(TOP_BUILD)/final_rcx.spef)
 
 .PHONY: flat-timing flat-timing-slice clock-report clock-report-slice check-utilization
 
@@ -90,10 +90,10 @@ SLICE_VIEWS_ALL = $(wildcard $(SLICE_BUILD)/views/kdpd_slice_*.lib)
 $(SLICE_REPORTS)/timing/slice.stamp: FORCE
 	$(call stamp,$(SLICE_INPUTS) constraints/kdpd_slice.sdc $(TIMING_SCRIPTS))
 
-$(TOP_REPORTS)/timing/top.stamp: FORCE
+$(TOP_REPORTS)/timing/top.stamp: FORCE $(TOP_BUILD)/final_rcx.spef
 	$(call stamp,$(TOP_INPUTS) $(SLICE_VIEWS_ALL) constraints/kdpd_top.sdc $(TIMING_SCRIPTS))
 
-$(TOP_REPORTS)/timing/flat.stamp: FORCE
+$(TOP_REPORTS)/timing/flat.stamp: FORCE $(TOP_BUILD)/final_rcx.spef
 	$(call stamp,$(TOP_INPUTS) $(SLICE_INPUTS) constraints/kdpd_top.sdc $(TIMING_SCRIPTS))
 
 $(SLICE_REPORTS)/timing/slice-%.tsv: $(SLICE_REPORTS)/timing/slice.stamp
@@ -124,10 +124,10 @@ flat-timing: $(TOP_REPORTS)/flat_timing.txt
 $(SLICE_REPORTS)/clocks/slice.stamp: FORCE
 	$(call stamp,$(SLICE_INPUTS) constraints/kdpd_slice.sdc $(CLOCK_SCRIPTS))
 
-$(TOP_REPORTS)/clocks/top.stamp: FORCE
+$(TOP_REPORTS)/clocks/top.stamp: FORCE $(TOP_BUILD)/final_rcx.spef
 	$(call stamp,$(TOP_INPUTS) $(SLICE_VIEWS_ALL) constraints/kdpd_top.sdc $(CLOCK_SCRIPTS))
 
-$(TOP_REPORTS)/clocks/flat.stamp: FORCE
+$(TOP_REPORTS)/clocks/flat.stamp: FORCE $(TOP_BUILD)/final_rcx.spef
 	$(call stamp,$(TOP_INPUTS) $(SLICE_INPUTS) constraints/kdpd_top.sdc $(CLOCK_SCRIPTS))
 
 $(SLICE_REPORTS)/clocks/slice-%.txt: $(SLICE_REPORTS)/clocks/slice.stamp

@@ -25,7 +25,8 @@ proc ::timing::fail {text} {
 set slice_netlist $slice_build/final.v
 set slice_spef $slice_build/final.spef
 set top_netlist $top_build/final.v
-set top_spef $top_build/final.spef
+# the top's parasitics are the sign-off extraction that its routed check reads (run 14)
+set top_spef $top_build/final_rcx.spef
 set slice_view $slice_build/views/kdpd_slice_$::timing::corner.lib
 switch $::timing::run {
   slice {
