@@ -150,7 +150,7 @@ Second round
        slices' balance.
      - medium
      - The capture input registers are clocked from a branch of their own,
-       taken at the ``clk`` pin, that reaches them some 60 ps before the
+       taken at the ``clk`` pin, that reaches them about 80 ps before the
        mean clock arrival at SS, so that they sample inside the inputs'
        still window with no hold chain; they are listed to sign-off as
        registers clocked apart for pin timing. ``cap_ready`` comes from
