@@ -185,5 +185,19 @@ Flat timing and the clock report
 Both now read the top's sign-off extraction, as its routed check does. On
 this build the sessions of each level alone ran (the slice with its own
 parasitics, the top with the slice's views, every mode at SS and FF), and
-the clock report's sessions of each level alone. The flat sessions of the
-top with its eight slices did not run in this record.
+the clock report's sessions of each level alone. Of the flat sessions of
+the top with its eight slices (each slice instance by ``read_spef -path``),
+those of func at SS and FF ran, some 13 minutes each, and the others were
+stopped for the session's time; the clock report's flat sessions did not
+run. Worst slack in ps (``build/kdpd_top/reports/timing/flat-func-*.tsv``;
+across the edge is the worse of into and out of the slices)::
+
+    check  corner  inside the slices  top's own paths  across the edge  all
+    setup  SS      +1.2               +5.5             +7.0             +1.2
+    hold   SS      +30.1              +8.9             +57.6            +8.9
+    setup  FF      +295.0             +91.6            +308.2           +91.6
+    hold   FF      +7.7               +3.2             +22.9            +3.2
+
+Flat timing agrees with each level's own sign-off: the slice's +1.2 ps of
+setup at SS and the top's +5.5 ps, and hold at FF +3.2 ps in the top and
++7.7 ps inside the slices, against +6.0 ps for the slice alone.
