@@ -187,8 +187,8 @@ this build the sessions of each level alone ran (the slice with its own
 parasitics, the top with the slice's views, every mode at SS and FF), and
 the clock report's sessions of each level alone. Of the flat sessions of
 the top with its eight slices (each slice instance by ``read_spef -path``),
-those of func at SS and FF ran, some 13 minutes each, and the others were
-stopped for the session's time; the clock report's flat sessions did not
+those of func and scan_shift at SS and FF ran, some 12 minutes each, and
+those of scan_capture were stopped for the session's time; the clock report's flat sessions did not
 run. Worst slack in ps (``build/kdpd_top/reports/timing/flat-func-*.tsv``;
 across the edge is the worse of into and out of the slices)::
 
@@ -197,6 +197,10 @@ across the edge is the worse of into and out of the slices)::
     hold   SS      +30.1              +8.9             +57.6            +8.9
     setup  FF      +295.0             +91.6            +308.2           +91.6
     hold   FF      +7.7               +3.2             +22.9            +3.2
+
+In scan_shift the flat sessions read setup +129.2 ps at SS and hold +19.7
+ps at SS and +3.2 ps at FF in the top, +7.7 ps of hold at FF inside the
+slices and +21.7 ps into them.
 
 Flat timing agrees with each level's own sign-off: the slice's +1.2 ps of
 setup at SS and the top's +5.5 ps, and hold at FF +3.2 ps in the top and
