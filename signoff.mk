@@ -43,9 +43,9 @@ SLICE_ROUTE_DRC = $(SLICE_BUILD)/reports/10_eco_drc.rpt
 TOP_ROUTE_DRC = $(TOP_BUILD)/reports/14_swap_drc.rpt
 
 # $(1) build folder, $(2) variable of the layout command, $(3) flow files of the level, $(4) the
-# parasitics read: the slice's from the layout's own extraction, the top's from the sign-off
-# extraction, which its ECO stages read too; on the routed top the layout's own read the capture
-# inputs' hold at SS some 15 ps worse and setup 8 ps worse than sign-off's (run 14)
+# parasitics read, at both levels the sign-off extraction; on the routed top the layout's own
+# read the capture inputs' hold at SS some 15 ps worse and setup 8 ps worse than sign-off's
+# (run 14), and on the slice setup 6 ps worse (run 13)
 define routed_report
 $(1)/routed_report.stamp: FORCE $(1)/final.odb $(1)/$(4)
 	$$(call stamp,$(1)/final.odb $(1)/$(4) flow/report_routed.tcl $(3))
@@ -56,7 +56,7 @@ $(1)/reports/routed_%.txt: $(1)/routed_report.stamp
 	FLOW_SPEF=$(4) SIGNOFF_MODE=$$* FLOW_CORNER=FF $$($(2)) flow/report_routed.tcl > $(1)/logs/report_routed_$$*_FF.log 2>&1 || (tail -30 $(1)/logs/report_routed_$$*_FF.log; exit 1)
 endef
 
-$(eval $(call routed_report,$(SLICE_BUILD),SLICE_PNR,$(SLICE_FLOW),final.spef))
+$(eval $(call routed_report,$(SLICE_BUILD),SLICE_PNR,$(SLICE_FLOW),final_rcx.spef))
 $(eval $(call routed_report,$(TOP_BUILD),TOP_PNR,$(TOP_FLOW),final_rcx.spef))
 
 check-routed-slice: $(foreach mode,$(ROUTED_MODES),$(SLICE_BUILD)/reports/routed_$(mode).txt)
