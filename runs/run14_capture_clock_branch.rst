@@ -187,9 +187,10 @@ this build the sessions of each level alone ran (the slice with its own
 parasitics, the top with the slice's views, every mode at SS and FF), and
 the clock report's sessions of each level alone. Of the flat sessions of
 the top with its eight slices (each slice instance by ``read_spef -path``),
-those of func and scan_shift at SS and FF ran, some 12 minutes each, and
-those of scan_capture were stopped for the session's time; the clock report's flat sessions did not
-run. Worst slack in ps (``build/kdpd_top/reports/timing/flat-func-*.tsv``;
+those of func and scan_shift at SS and FF ran, some 12 minutes each. Those
+of scan_capture and the clock report's flat sessions ran in a later session
+on the same build (``make flat-timing clock-report``), with every other
+session repeated, and gave the same figures. Worst slack in ps (``build/kdpd_top/reports/timing/flat-func-*.tsv``;
 across the edge is the worse of into and out of the slices)::
 
     check  corner  inside the slices  top's own paths  across the edge  all
@@ -205,3 +206,12 @@ slices and +21.7 ps into them.
 Flat timing agrees with each level's own sign-off: the slice's +1.2 ps of
 setup at SS and the top's +5.5 ps, and hold at FF +3.2 ps in the top and
 +7.7 ps inside the slices, against +6.0 ps for the slice alone.
+
+In scan_capture the flat sessions read setup +1.2 ps at SS (inside the
+slices) and +295.0 ps at FF, hold +19.7 ps at SS and +3.2 ps at FF, as in
+func. The clock report's flat sessions place the slices' registers at 527.9
+to 539.9 ps mean at SS (29.8 ps of skew inside each slice) against 565.3 ps
+for the top's own registers, so paths from the top into the slices see
+-23.3 ps of clock skew on average (capture minus launch, -57.4 ps at worst)
+and paths out of the slices +22.9 ps; at FF -13.2 and +15.2 ps. The macros'
+clock pins arrive at 571.3 ps mean at SS across the eight slices.
