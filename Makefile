@@ -112,3 +112,4 @@ include flow/top.mk
 
 # equivalence, routed checks and the whole sign-off
 include signoff.mk
+include tools/probes.mk
