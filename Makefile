@@ -52,7 +52,7 @@ $(eval $(call slice_stage,7_cts,cts,6_placed.odb,flow/summary.tcl))
 $(eval $(call slice_stage,8_grt,global_route,7_cts.odb,flow/summary.tcl))
 $(eval $(call slice_stage,9_route,route,8_grt.odb,flow/summary.tcl))
 include flow/eco.mk
-$(eval $(call slice_stage,final,finish,10_eco.odb,flow/summary.tcl))
+$(eval $(call slice_stage,final,finish,11_area.odb,flow/summary.tcl))
 
 # GDS from the kit's cell layouts; the fakeram macros have none and keep their LEF shapes
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7

@@ -39,7 +39,7 @@ test-equiv:
 # once for each sign-off mode. The slice's timing ECO routes again, so its router report is the ECO's; the
 # top's last stage before fill (14_swap) checks its database after any route of its own.
 ROUTED_MODES := func scan_shift scan_capture
-SLICE_ROUTE_DRC = $(SLICE_BUILD)/reports/10_eco_drc.rpt
+SLICE_ROUTE_DRC = $(SLICE_BUILD)/reports/11_area_drc.rpt
 TOP_ROUTE_DRC = $(TOP_BUILD)/reports/14_swap_drc.rpt
 
 # $(1) build folder, $(2) variable of the layout command, $(3) flow files of the level, $(4) the

@@ -2,7 +2,7 @@ set corners {SS FF}
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/summary.tcl
 set ::clock_tree_built 1
-open_stage 10_eco
+open_stage 11_area
 
 filler_placement $fill_cells
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -96,7 +96,7 @@ expect no_summary 1 routing:report "$work/no_summary" "$work/no_summary/drc.rpt"
 if [ -f "$build/reports/routed_func.txt" ]; then
     mkdir -p "$work/built"
     cp "$build"/reports/routed_* "$work/built/"
-    cp "$build/reports/10_eco_drc.rpt" "$work/built/drc.rpt"
+    cp "$build/reports/11_area_drc.rpt" "$work/built/drc.rpt"
     python3 "$script" --level kdpd_slice --reports "$work/built" --drc "$work/built/drc.rpt" --pending signoff/pending > "$work/built.log"
     if [ $? -ne 0 ]; then
         echo "FAIL built: the slice's own routed reports do not pass"
