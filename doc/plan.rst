@@ -70,7 +70,7 @@ may change from the mean up to 480 ps after it and stand still only in the
 last 260 ps of the period. The capture input registers are therefore clocked
 from a branch of their own, taken at the ``clk`` pin at the south centre,
 with delay buffers ahead of its root so that the registers sample about 80 ps
-before the mean at SS on the routed top (the flow sets the branch at 60 ps
+before the mean at SS on the routed top (the flow sets the branch at 80 ps
 on the placement's estimate): inside the still window at both corners, with no hold
 chain on the inputs. The skew between that branch and the main tree falls
 on the next register stage, which has the period less the offset for setup

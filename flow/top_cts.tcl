@@ -35,7 +35,7 @@ set_wire_rc -clock -layer M5
 # inputs may change from the mean clock arrival of the registers up to 480 ps after it, so the
 # data stand still only in the last 260 ps of the period. A register at the mean samples at the
 # very start of the next change and needs a chain of hold buffers, which the slow corner then
-# pays about two times over (run 13). Sampled some 60 ps before the mean at SS on the placement's
+# pays about two times over (run 13). Sampled some 80 ps before the mean at SS on the placement's
 # estimate, the registers take the data with only their input buffer. The 5% derates on both
 # clock paths then bind hold at SS as much as setup: on the routed top the capture inputs kept
 # about 12 ps of setup and 9 ps of hold at SS, and 12 ps of hold at FF, where one delay buffer
@@ -86,7 +86,7 @@ clock_tree_synthesis -clk_nets clk_capture -buf_list $clock_buffers -root_buf $c
 # Delay buffers ahead of the branch's root until its registers sit no more than the offset
 # before the mean of the other registers at SS, on the placement's estimate. Each buffer adds
 # about 24 ps at SS and 16 at FF.
-set capture_offset 65.0
+set capture_offset 85.0
 set capture_clock_pins [register_clock_pins $capture_cells]
 set other_clock_pins {}
 set index 0
@@ -110,6 +110,30 @@ while {1} {
   [$delay_head findITerm A] connect $net
   set delay_head [capture_buffer capture_clkbuf_delay_$delay_count BUFx4_ASAP7_75t_L $pin_x $pin_y $clock_net $net]
   incr delay_count
+}
+
+# A whole buffer moves the branch some 24 ps. Where the last buffer left less than the target,
+# it takes the threshold or size that leaves the branch nearest the target without passing
+# the offset. Set at 58 ps on the estimate, the branch came 82 ps before the mean at SS on the
+# routed top of run 14, but at 60 ps only 55 ps on a top placed again, and the capture inputs
+# then missed hold by 6 ps at SS; the target is now the plan's 80 ps (run 16).
+set capture_target 80.0
+set before [expr {$main - $branch}]
+if {$delay_count > 1 && $before < $capture_target} {
+  set best [list [[$delay_head getMaster] getName] $before]
+  foreach master {BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R} {
+    $delay_head swapMaster [$master_db findMaster $master]
+    estimate_parasitics -placement
+    set main [lindex [arrival_stats $other_clock_pins [lindex $corners 0]] 1]
+    set branch [lindex [arrival_stats $capture_clock_pins [lindex $corners 0]] 1]
+    set before [expr {$main - $branch}]
+    puts [format "capture branch: last delay buffer %s, %.1f before" $master $before]
+    if {$before <= $capture_offset && abs($before - $capture_target) < abs([lindex $best 1] - $capture_target)} {
+      set best [list $master $before]
+    }
+  }
+  $delay_head swapMaster [$master_db findMaster [lindex $best 0]]
+  puts [format "capture branch: last delay buffer kept as %s, %.1f before" {*}$best]
 }
 detailed_placement
 
