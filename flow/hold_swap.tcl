@@ -42,10 +42,24 @@ foreach path $scan_paths {
 }
 puts "swap: [dict size $scan_held] cells on the scan ports' paths left as they are"
 
+# Only the hold buffers on the paths into the registers of swap_registers take SLVT. Swapped
+# everywhere, they took the top's SLVT share to 36.5% once the capture branch left the capture
+# inputs without hold chains, and gained little setup (run 16).
+set swap_paths [find_timing_paths -path_delay min -to [get_pins $swap_registers] -group_path_count 1000000 -endpoint_path_count 1]
+set swap_cells [dict create]
+foreach path $swap_paths {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} continue
+    dict set swap_cells [get_full_name [$pin instance]] 1
+  }
+}
+
 set original [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match hold* $name]} continue
+  if {![dict exists $swap_cells $name]} continue
   if {[dict exists $scan_held $name]} continue
   set parts [vt_of [[$inst getMaster] getName]]
   if {![llength $parts]} continue

@@ -1,6 +1,7 @@
 # The setup ECO sizes launching registers and logic, which takes hold slack at FF. The swap
 # runs again on its routing: the buffers that it took back where hold gave out return a step.
 set swap_stages {13_setup 14_swap 13_setup_rcx.spef 13_setup_swaps.txt}
+set swap_registers {u_capture.pin_*/D}
 source [file dirname [info script]]/hold_swap.tcl
 
 # A register that the setup ECO sized up hands its scan neighbour the data sooner, and a scan
