@@ -1,30 +1,30 @@
 name,figure,value
-kdpd_slice,cell_area_um2,15322.5
+kdpd_slice,cell_area_um2,15308
 kdpd_slice,core_area_um2,39461.2
 kdpd_slice,die_area_um2,39922.6
 kdpd_slice,excepted_endpoints,0
 kdpd_slice,exceptions,2
-kdpd_slice,hold_slack_ns,0.005958
+kdpd_slice,hold_slack_ns,0.00595
 kdpd_slice,period_ns,0.74
-kdpd_slice,power_mw,85.8526
-kdpd_slice,setup_slack_ns,0.00121
+kdpd_slice,power_mw,85.8489
+kdpd_slice,setup_slack_ns,0.001348
 kdpd_slice,synth_cells,89752
 kdpd_slice,timed_endpoints,85581
-kdpd_slice,wire_length_um,771888
+kdpd_slice,wire_length_um,771893
 kdpd_top,bench_block_cycles,511.1
 kdpd_top,bench_lanes,2
 kdpd_top,bench_solve_cycles,17923
 kdpd_top,block_lane_cycles,1022.2
-kdpd_top,cell_area_um2,9206.34
+kdpd_top,cell_area_um2,9805.59
 kdpd_top,core_area_um2,388736
 kdpd_top,die_area_um2,389902
 kdpd_top,excepted_endpoints,7430
 kdpd_top,exceptions,18
-kdpd_top,hold_slack_ns,0.003237
+kdpd_top,hold_slack_ns,0.003183
 kdpd_top,max_delays_ns,21.24
 kdpd_top,period_ns,0.74
-kdpd_top,power_mw,712.781
-kdpd_top,setup_slack_ns,0.005514
+kdpd_top,power_mw,714.383
+kdpd_top,setup_slack_ns,0.004173
 kdpd_top,synth_cells,33856
 kdpd_top,timed_endpoints,92596
-kdpd_top,wire_length_um,737928
+kdpd_top,wire_length_um,758371
