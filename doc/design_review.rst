@@ -165,4 +165,5 @@ Second round
      - medium
      - The outline is frozen only when the routed base reads 58.5% to 59.0%.
      - ``make check-utilization`` on the routed base: 58.97% at the frozen
-       outline (run 07), and the script fails outside the window.
+       outline (run 07) and 58.96% after the area recovery stage (run 16);
+       the script fails outside the window, as it did on 59.01% (run 12).

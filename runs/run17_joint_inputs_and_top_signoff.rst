@@ -44,3 +44,59 @@ the stricter one and stays in the routed check, with the slice's pending row
 naming the cause. The switching-together delay of such gates is not judged by
 sign-off, which leaves up to 13.9 ps of the slice's margin on these paths
 unaccounted for; that is listed in the README's open items.
+
+The top's whole sign-off over the area-recovered slice
+------------------------------------------------------
+
+Run 16 recovered area on the routed slice (58.96% utilization, slice
+SIGNOFF PASS at commit ``2c0f934``) and laid the top out again over it, on
+the branch ``area-recovery``. The top's whole sign-off ran on that build at
+commit ``47b09ea``, with a clean tree, at ``-j 6`` (109 minutes)::
+
+    PASS  bench        15 of 15 items passed, 122 s
+    PASS  mutants      2 of 2 items passed, 1454 s
+    PASS  lvs          7 of 7 items passed, 2313 s
+    PASS  crossings    11 of 11 items passed, 2481 s
+    PASS  slack        51 of 51 items passed, 2892 s
+    PASS  power        4 of 4 items passed, 3139 s
+    PASS  ir           2 of 2 items passed, 5700 s
+    PASS  drc          3 of 3 items passed, 6507 s
+    figures: cell_area_um2=9805.6 wire_length_um=7.5837e+05 power_mw=714.38
+      setup_slack_ns=0.004173 hold_slack_ns=0.003183
+    SIGNOFF PASS kdpd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst setup end at SS is a capture input (``cap_data[141]``, +4.2 ps),
+then the merge's output route (+4.7 ps); the worst hold at FF is in the
+coefficient output's set store (+3.2 ps). Static IR drop is 1.18% on VDD and
+1.20% on VSS at ``u_slice_3``. On the same database the layout's timer reads
+the 516 capture input ends at +4.2 ps of setup and +17.1 ps of hold at SS,
+and +14.4 ps of hold at FF, each input timed alone.
+
+The project's own checks on this build, at the same commit:
+
+::
+
+    make check-utilization      58.96%, ok base freeze window 58.5% to 59%
+    make checks                 lint 0 warnings; SLVT slice 26.5%, top 6.2%;
+                                four-state check passes on the RTL, the
+                                synthesized and the routed netlist of
+                                both levels;
+                                scan shift 4 of 4 and 37 of 37 chains
+    make equiv-slice            proved equal, exit 0
+    make equiv-top              proved equal, exit 0
+    make check-routed-slice     misses only what is listed as open (2)
+    make check-routed-top       misses only what is listed as open (3)
+    make test-checks, test-check-routed, test-equiv    pass
+
+Against run 14 the top holds 18,925 hold buffers and 62,153 cells, where it
+held 10,659 and 54,375, and sign-off reads 9,806 um2 and 714.4 mW against
+9,206 um2 and 712.8 mW. The SLVT share fell from 27.4% to 6.2%. Why the hold
+repair needed so many more buffers on this placement was not traced.
+
+The branch was merged into ``main`` after these results.
+
+The routed slice of run 16, as signed off (``make picture-slice``, reduced
+to 400 pixels), and the routed top is ``pictures/run16_top_routed.png``:
+
+.. image:: pictures/run16_slice_routed.png
+   :width: 400
