@@ -90,8 +90,58 @@ The project's own checks on this build, at the same commit:
 
 Against run 14 the top holds 18,925 hold buffers and 62,153 cells, where it
 held 10,659 and 54,375, and sign-off reads 9,806 um2 and 714.4 mW against
-9,206 um2 and 712.8 mW. The SLVT share fell from 27.4% to 6.2%. Why the hold
-repair needed so many more buffers on this placement was not traced.
+9,206 um2 and 712.8 mW. The SLVT share fell from 27.4% to 6.2%. Following each
+chain of hold buffers to its first load that is not one (a probe of the
+final databases, not part of the project)::
+
+    first load             run 14    run 16
+    u_coef_output           5,517     7,296
+    u_merge                 1,019     2,860
+    u_tap_sum               2,048     1,806
+    u_capture               1,644     1,584
+    other top registers        90        40
+    gates, not registers       339     5,330
+    total                  10,657    18,916
+
+The rise is in the coefficient output, the merge, and chains that end on
+gates rather than on registers. Why the hold repair placed them so on the
+new placement was not traced.
+
+Flat timing and the clock report
+--------------------------------
+
+Every session of ``make flat-timing`` and ``make clock-report`` ran on this
+build: each level alone in every mode at SS and FF, and the top with its
+eight slices' netlists and parasitics (each slice instance by
+``read_spef -path``), two sessions side by side at 4 threads each, some 12
+minutes a flat session. Worst slack in ps in func
+(``build/kdpd_top/reports/flat_timing.txt``; across the edge is the worse of
+into and out of the slices)::
+
+    check  corner  inside the slices  top's own paths  across the edge  all
+    setup  SS      +1.3               +4.2             +10.6            +1.3
+    hold   SS      +30.1              +16.8            +60.7            +16.8
+    setup  FF      +295.0             +94.7            +304.2           +94.7
+    hold   FF      +7.7               +3.2             +24.9            +3.2
+
+In scan_shift the flat sessions read setup +150.5 ps at SS and hold +24.9 ps
+at SS and +3.2 ps at FF in the top; in scan_capture setup +1.3 ps at SS
+(inside the slices) and +295.0 ps at FF, hold +24.9 ps at SS and +3.2 ps at
+FF. Every session agrees with each level's own sign-off: the slice's +1.3 ps
+of setup at SS and the top's +4.2 ps, hold at FF +3.2 ps in the top and +7.7
+ps inside the slices.
+
+The clock report's flat sessions place the capture input registers at
+474.7 ps mean at SS (6.7 ps of skew among them) and 285.3 ps at FF, against
+567.0 and 348.7 ps for the top's own registers, and the slices' registers at
+515.9 to 534.8 ps mean at SS (29.8 ps of skew inside each slice). Paths from
+the top into the slices see -37.8 ps of clock skew on average at SS (capture
+minus launch, -66.7 ps at worst) and paths out of the slices +33.3 ps; at FF
+-21.6 and +19.5 ps. In run 14 the same paths saw -23.3 ps on average at SS
+and -57.4 ps at worst, with the slices' registers at 527.9 to 539.9 ps and
+the top's at 565.3 ps: the slices' trees are clocked up to 12 ps earlier
+here, and hold across the edge at FF stays at +24.9 ps. The macros' clock pins
+arrive at 563.3 ps mean at SS across the eight slices.
 
 The branch was merged into ``main`` after these results.
 
