@@ -145,6 +145,20 @@ arrive at 563.3 ps mean at SS across the eight slices.
 
 The branch was merged into ``main`` after these results.
 
+A clean build
+-------------
+
+The slice's and the top's sign-off ran on a build folder whose stages had
+been rerun as their inputs' content changed. The merged commit ``189a0f1``
+was then built into an empty folder (``make finish-slice finish-top``, 12
+minutes 42 seconds at 8 threads a stage). Its SHA-256 sums equal those of the
+signed-off build for every hand-off file compared: both levels'
+``synth.v``, ``final.def``, ``final.gds`` and ``final.v``, the slice's views
+at SS, TT and FF and the top's abstract of the slice, and so equal the input
+sums that the top's sign-off report records (``final.def`` ``91eae1af...``,
+``final.gds`` ``6363eb82...``, the slice's ``final.gds`` ``0b5ab739...``).
+
+
 The routed slice of run 16, as signed off (``make picture-slice``, reduced
 to 400 pixels), and the routed top is ``pictures/run16_top_routed.png``:
 
