@@ -1,7 +1,11 @@
+`ifndef KDPD_LANES
+`define KDPD_LANES 2
+`endif
+
 package kdpd_pkg;
 
-  // sizing
-  localparam int LANES = 2;
+  // sizing, 1 or 2
+  localparam int LANES = `KDPD_LANES;
 
   // block flow
   localparam int SLICES = 8;
