@@ -24,7 +24,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$rtl_files
+# the one-lane build sets the sizing parameter through the environment
+set lane_define {}
+if {[info exists ::env(KDPD_LANES)]} {
+  set lane_define [list -define KDPD_LANES=$::env(KDPD_LANES)]
+}
+read_rtl -top $top {*}$lane_define {*}$rtl_files
 link_design
 
 # always-on gates would otherwise be folded away

@@ -26,7 +26,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # the slice is hardened apart, so the top's netlist carries it as a box
-read_rtl -top $top -blackbox kdpd_slice {*}$rtl_files
+# the one-lane build sets the sizing parameter through the environment
+set lane_define {}
+if {[info exists ::env(KDPD_LANES)]} {
+  set lane_define [list -define KDPD_LANES=$::env(KDPD_LANES)]
+}
+read_rtl -top $top {*}$lane_define -blackbox kdpd_slice {*}$rtl_files
 link_design
 
 set_dont_touch [get_cells -hierarchical *u_icg]
