@@ -1,3 +1,11 @@
+# sizing parameter; the one-lane design builds in folders of its own
+LANES ?= 2
+ifeq ($(LANES),1)
+export KDPD_LANES := 1
+SLICE_BUILD ?= build/lanes1/kdpd_slice
+TOP_BUILD ?= build/lanes1/kdpd_top
+endif
+
 include tools/tools.mk
 include ci.mk
 include scripts/checks.mk

@@ -1,5 +1,7 @@
 module kdpd_accumulator (
   input  logic          clk,
+  input  logic          fast_clk,
+  input  logic          tick,
   input  logic          rst_n,
   input  logic          scan_en,
   input  logic [2:0]    slice_id,
@@ -200,6 +202,8 @@ module kdpd_accumulator (
 
   kdpd_mac_array u_array (
     .clk            (clk),
+    .fast_clk       (fast_clk),
+    .tick           (tick),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .pair_values    (pair_values),

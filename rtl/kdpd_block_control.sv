@@ -39,8 +39,9 @@ module kdpd_block_control
   // ports five cycles after that release
   localparam int CAPTURE_LATENCY = 5;
 
-  // bin_start reaches the slices six cycles after the merge sees spec_start
-  localparam int ARRIVAL_TO_BIN = 6;
+  // bin_start reaches the slices six cycles after the merge sees spec_start,
+  // which is three core cycles with one lane
+  localparam int ARRIVAL_TO_BIN = (LANES == 2) ? 6 : 3;
 
   localparam int RELEASE_COUNT = FRAME_CYCLES + CONTROL_LATENCY - CAPTURE_LATENCY;
   localparam int SOLVE_WAIT = ACC_DONE + ARRIVAL_TO_BIN - CONTROL_LATENCY;

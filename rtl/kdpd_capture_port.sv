@@ -1,5 +1,7 @@
 module kdpd_capture_port (
   input  logic             clk,
+  input  logic             fast_clk,
+  input  logic             tick,
   input  logic             rst_n,
   input  logic             port_enable,
   input  logic             slices_ready,
@@ -34,11 +36,17 @@ module kdpd_capture_port (
   logic             ready;
   logic             pin_enable;
 
-  // port_enable crosses the die, so it is taken into a register at the pin
-  assign cap_ready = ready && pin_enable;
+  // port_enable crosses the die, so it is taken into a register at the pin.
+  // It stays on the fast clock, so that the port closes in the same cycle
+  // at either lane count. With one lane the port takes a beat only in the
+  // cycle that ends on a core edge.
+  assign cap_ready = ready && pin_enable && tick;
+
+  always_ff @(posedge fast_clk) begin
+    pin_enable <= port_enable;
+  end
 
   always_ff @(posedge clk) begin
-    pin_enable <= port_enable;
     pin_valid <= cap_valid;
     pin_ready <= cap_ready;
     pin_last <= cap_last;

@@ -2,6 +2,7 @@ module kdpd_coef_output
   import kdpd_pkg::*;
 (
   input  logic        clk,
+  input  logic        tick,
   input  logic        rst_n,
   input  logic        port_enable,
   input  logic        scan_en,
@@ -31,8 +32,14 @@ module kdpd_coef_output
   // a whole set is stored before its first beat is sent, because
   // coef_valid must not fall within a set and the slices may deliver
   // taps slower than the port takes beats
+  // With one lane the sums and the credit handshake move once per core
+  // cycle, in the cycle that ends on a core edge, while the read side keeps
+  // every cycle. Pulses to the core stay up until such a cycle has passed.
+  logic        take;
   logic [7:0]  write_index;
   logic [31:0] store [TAP_VALUES];
+
+  assign take = sum_valid && tick;
 
   for (genvar s = 0; s < TAP_VALUES; s++) begin : g_slot
     logic        slot_clk;
@@ -41,7 +48,7 @@ module kdpd_coef_output
     kdpd_clock_gate u_slot_gate (
       .clk       (clk),
       .rst_n     (rst_n),
-      .enable    (sum_valid && write_index == 8'(s)),
+      .enable    (take && write_index == 8'(s)),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );
@@ -62,15 +69,16 @@ module kdpd_coef_output
   logic       tap_read;
 
   assign allow = committed < 9'(TAP_VALUES);
-  assign empty_slot = sum_slot && !sum_valid;
+  assign empty_slot = sum_slot && !sum_valid && tick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       committed <= '0;
       hold <= 1'b1;
     end else begin
-      committed <= committed + 9'(allow) - 9'(empty_slot) - (tap_read ? 9'd8 : 9'd0);
-      hold <= !allow;
+      committed <= committed + 9'(allow && tick) - 9'(empty_slot) - (tap_read ? 9'd8 : 9'd0);
+      if (tick)
+        hold <= !allow;
     end
   end
 
@@ -92,10 +100,10 @@ module kdpd_coef_output
       sets_ready <= '0;
       read_index <= '0;
     end else begin
-      if (sum_valid)
+      if (take)
         write_index <= write_index + 8'd1;
-      set_stored <= sum_valid && write_index == 8'hff;
-      sets_ready <= sets_ready + 2'(sum_valid && write_index == 8'hff) - 2'(set_taken);
+      set_stored <= (take && write_index == 8'hff) || (set_stored && !tick);
+      sets_ready <= sets_ready + 2'(take && write_index == 8'hff) - 2'(set_taken);
       if (read_fire)
         read_index <= read_index + 7'd1;
     end
@@ -257,7 +265,7 @@ module kdpd_coef_output
       end else if (row_valid && !skid_valid) begin
         skid_valid <= 1'b1;
       end
-      set_done <= moved && coef_last;
+      set_done <= (moved && coef_last) || (set_done && !tick);
     end
   end
 

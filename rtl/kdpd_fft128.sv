@@ -1,5 +1,7 @@
 module kdpd_fft128 (
   input  logic               clk,
+  input  logic               fast_clk,
+  input  logic               tick,
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               frame,
@@ -164,15 +166,87 @@ module kdpd_fft128 (
       assign wr_high = wr[15:8];
       assign wi_high = wi[15:8];
 
+      logic signed [WIDTH+8:0] rr_low_next;
+      logic signed [WIDTH+8:0] ii_low_next;
+      logic signed [WIDTH+8:0] ri_low_next;
+      logic signed [WIDTH+8:0] ir_low_next;
+      logic signed [WIDTH+7:0] rr_high_next;
+      logic signed [WIDTH+7:0] ii_high_next;
+      logic signed [WIDTH+7:0] ri_high_next;
+      logic signed [WIDTH+7:0] ir_high_next;
+
+      if (kdpd_pkg::LANES == 2) begin : g_products
+        logic [1:0] lanes_unused;
+
+        assign lanes_unused = {fast_clk, tick};
+        assign rr_low_next = x_r * wr_low;
+        assign ii_low_next = x_i * wi_low;
+        assign ri_low_next = x_r * wi_low;
+        assign ir_low_next = x_i * wr_low;
+        assign rr_high_next = x_r * wr_high;
+        assign ii_high_next = x_i * wi_high;
+        assign ri_high_next = x_r * wi_high;
+        assign ir_high_next = x_i * wr_high;
+      end else begin : g_products
+        // one set of multipliers forms the real part's products in the
+        // first cycle of a core cycle and the imaginary part's in the second
+        logic signed [8:0]       real_low_twiddle;
+        logic signed [8:0]       imag_low_twiddle;
+        logic signed [7:0]       real_high_twiddle;
+        logic signed [7:0]       imag_high_twiddle;
+        logic signed [WIDTH+8:0] real_low_product;
+        logic signed [WIDTH+8:0] imag_low_product;
+        logic signed [WIDTH+7:0] real_high_product;
+        logic signed [WIDTH+7:0] imag_high_product;
+        logic signed [WIDTH+8:0] rr_low_first;
+        logic signed [WIDTH+8:0] ii_low_first;
+        logic signed [WIDTH+7:0] rr_high_first;
+        logic signed [WIDTH+7:0] ii_high_first;
+        logic                    first_clk;
+
+        assign real_low_twiddle = tick ? wi_low : wr_low;
+        assign imag_low_twiddle = tick ? wr_low : wi_low;
+        assign real_high_twiddle = tick ? wi_high : wr_high;
+        assign imag_high_twiddle = tick ? wr_high : wi_high;
+        assign real_low_product = x_r * real_low_twiddle;
+        assign imag_low_product = x_i * imag_low_twiddle;
+        assign real_high_product = x_r * real_high_twiddle;
+        assign imag_high_product = x_i * imag_high_twiddle;
+
+        kdpd_clock_gate u_first_gate (
+          .clk       (fast_clk),
+          .rst_n     (rst_n),
+          .enable    (active && !tick),
+          .scan_en   (scan_en),
+          .gated_clk (first_clk)
+        );
+
+        always_ff @(posedge first_clk) begin
+          rr_low_first <= real_low_product;
+          ii_low_first <= imag_low_product;
+          rr_high_first <= real_high_product;
+          ii_high_first <= imag_high_product;
+        end
+
+        assign rr_low_next = rr_low_first;
+        assign ri_low_next = real_low_product;
+        assign ii_low_next = ii_low_first;
+        assign ir_low_next = imag_low_product;
+        assign rr_high_next = rr_high_first;
+        assign ri_high_next = real_high_product;
+        assign ii_high_next = ii_high_first;
+        assign ir_high_next = imag_high_product;
+      end
+
       always_ff @(posedge datapath_clk) begin
-        rr_low <= x_r * wr_low;
-        ii_low <= x_i * wi_low;
-        ri_low <= x_r * wi_low;
-        ir_low <= x_i * wr_low;
-        rr_high <= x_r * wr_high;
-        ii_high <= x_i * wi_high;
-        ri_high <= x_r * wi_high;
-        ir_high <= x_i * wr_high;
+        rr_low <= rr_low_next;
+        ii_low <= ii_low_next;
+        ri_low <= ri_low_next;
+        ir_low <= ir_low_next;
+        rr_high <= rr_high_next;
+        ii_high <= ii_high_next;
+        ri_high <= ri_high_next;
+        ir_high <= ir_high_next;
       end
 
       // sums taken modulo the result width, which holds the exact value

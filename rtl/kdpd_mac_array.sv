@@ -1,5 +1,7 @@
 module kdpd_mac_array (
   input  logic                clk,
+  input  logic                fast_clk,
+  input  logic                tick,
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic [255:0]        pair_values,
@@ -121,19 +123,24 @@ module kdpd_mac_array (
     end
 
     kdpd_mac_unit u_unit (
-      .product_clk (product_clk),
-      .term_clk    (term_clk),
-      .window_log2 (window_log2),
-      .left0       (left0),
-      .right0      (right0),
-      .left1       (left1),
-      .right1      (right1),
-      .left2       (left2),
-      .right2      (right2),
-      .left3       (left3),
-      .right3      (right3),
-      .term_real   (terms[2 * u]),
-      .term_imag   (terms[2 * u + 1])
+      .fast_clk       (fast_clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .tick           (tick),
+      .product_enable (product_enable),
+      .product_clk    (product_clk),
+      .term_clk       (term_clk),
+      .window_log2    (window_log2),
+      .left0          (left0),
+      .right0         (right0),
+      .left1          (left1),
+      .right1         (right1),
+      .left2          (left2),
+      .right2         (right2),
+      .left3          (left3),
+      .right3         (right3),
+      .term_real      (terms[2 * u]),
+      .term_imag      (terms[2 * u + 1])
     );
   end
 

@@ -1,4 +1,9 @@
 module kdpd_mac_unit (
+  input  logic               fast_clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               tick,
+  input  logic               product_enable,
   input  logic               product_clk,
   input  logic               term_clk,
   input  logic [2:0]         window_log2,
@@ -44,15 +49,91 @@ module kdpd_mac_unit (
   logic signed [23:0] imag_high2;
   logic signed [23:0] imag_high3;
 
+  logic signed [23:0] real_low0_next;
+  logic signed [23:0] real_low1_next;
+  logic signed [23:0] real_high0_next;
+  logic signed [23:0] real_high1_next;
+  logic signed [23:0] imag_low2_next;
+  logic signed [23:0] imag_low3_next;
+  logic signed [23:0] imag_high2_next;
+  logic signed [23:0] imag_high3_next;
+
+  if (kdpd_pkg::LANES == 2) begin : g_products
+    logic [3:0] lanes_unused;
+
+    assign lanes_unused = {fast_clk, rst_n, scan_en, tick ^ product_enable};
+    assign real_low0_next = 24'(left0 * low0);
+    assign real_low1_next = 24'(left1 * low1);
+    assign real_high0_next = 24'(left0 * high0);
+    assign real_high1_next = 24'(left1 * high1);
+    assign imag_low2_next = 24'(left2 * low2);
+    assign imag_low3_next = 24'(left3 * low3);
+    assign imag_high2_next = 24'(left2 * high2);
+    assign imag_high3_next = 24'(left3 * high3);
+  end else begin : g_products
+    // one set of multipliers forms the real term's halves in the first
+    // cycle of a core cycle and the imaginary term's in the second
+    logic signed [15:0] left_even;
+    logic signed [16:0] left_odd;
+    logic signed [8:0]  low_even;
+    logic signed [8:0]  low_odd;
+    logic signed [7:0]  high_even;
+    logic signed [7:0]  high_odd;
+    logic signed [23:0] low_even_product;
+    logic signed [23:0] low_odd_product;
+    logic signed [23:0] high_even_product;
+    logic signed [23:0] high_odd_product;
+    logic signed [23:0] real_low0_first;
+    logic signed [23:0] real_low1_first;
+    logic signed [23:0] real_high0_first;
+    logic signed [23:0] real_high1_first;
+    logic               first_clk;
+
+    assign left_even = tick ? left2 : left0;
+    assign left_odd = tick ? left3 : 17'(left1);
+    assign low_even = tick ? low2 : low0;
+    assign low_odd = tick ? low3 : low1;
+    assign high_even = tick ? high2 : high0;
+    assign high_odd = tick ? high3 : high1;
+    assign low_even_product = 24'(left_even * low_even);
+    assign low_odd_product = 24'(left_odd * low_odd);
+    assign high_even_product = 24'(left_even * high_even);
+    assign high_odd_product = 24'(left_odd * high_odd);
+
+    kdpd_clock_gate u_first_gate (
+      .clk       (fast_clk),
+      .rst_n     (rst_n),
+      .enable    (product_enable && !tick),
+      .scan_en   (scan_en),
+      .gated_clk (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      real_low0_first <= low_even_product;
+      real_low1_first <= low_odd_product;
+      real_high0_first <= high_even_product;
+      real_high1_first <= high_odd_product;
+    end
+
+    assign real_low0_next = real_low0_first;
+    assign real_low1_next = real_low1_first;
+    assign real_high0_next = real_high0_first;
+    assign real_high1_next = real_high1_first;
+    assign imag_low2_next = low_even_product;
+    assign imag_low3_next = low_odd_product;
+    assign imag_high2_next = high_even_product;
+    assign imag_high3_next = high_odd_product;
+  end
+
   always_ff @(posedge product_clk) begin
-    real_low0 <= 24'(left0 * low0);
-    real_low1 <= 24'(left1 * low1);
-    real_high0 <= 24'(left0 * high0);
-    real_high1 <= 24'(left1 * high1);
-    imag_low2 <= 24'(left2 * low2);
-    imag_low3 <= 24'(left3 * low3);
-    imag_high2 <= 24'(left2 * high2);
-    imag_high3 <= 24'(left3 * high3);
+    real_low0 <= real_low0_next;
+    real_low1 <= real_low1_next;
+    real_high0 <= real_high0_next;
+    real_high1 <= real_high1_next;
+    imag_low2 <= imag_low2_next;
+    imag_low3 <= imag_low3_next;
+    imag_high2 <= imag_high2_next;
+    imag_high3 <= imag_high3_next;
   end
 
   // rnd(P, 8 + L)

@@ -2,6 +2,7 @@ module kdpd_merge (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             slot,
 
   input  logic             spec_valid,
   input  logic             spec_start,
@@ -51,8 +52,8 @@ module kdpd_merge (
       link_valid <= 1'b0;
       link_start <= 1'b0;
     end else begin
-      link_valid <= spec_valid;
-      link_start <= spec_valid && spec_start;
+      link_valid <= spec_valid && slot;
+      link_start <= spec_valid && spec_start && slot;
     end
   end
 
@@ -237,6 +238,7 @@ module kdpd_merge (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
+    .slot              (slot),
     .valid             (stage3_valid),
     .start             (stage3_start),
     .special           (position[8:3] == 6'd0),

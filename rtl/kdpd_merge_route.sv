@@ -2,6 +2,7 @@ module kdpd_merge_route (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             slot,
 
   input  logic             valid,
   input  logic             start,
@@ -32,7 +33,8 @@ module kdpd_merge_route (
   assign step_zero = valid && special && odd;
   assign step_64 = valid && special && !odd;
 
-  // route and one-cycle hold
+  // Route and hold for one slot. With one lane a slot is every other
+  // cycle, and a held value waits for the next slot, not the next cycle.
   logic [7:0]       late_valid_next;
   logic [7:0][31:0] late_data_next;
   logic [7:0]       out_valid_next;
@@ -68,8 +70,9 @@ module kdpd_merge_route (
       out_valid <= '0;
       out_start <= 1'b0;
     end else begin
-      late_valid <= late_valid_next;
-      out_valid <= out_valid_next;
+      if (slot)
+        late_valid <= late_valid_next;
+      out_valid <= slot ? out_valid_next : 8'd0;
       out_start <= valid && start;
     end
   end
@@ -85,7 +88,7 @@ module kdpd_merge_route (
   kdpd_clock_gate u_out_gate (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (|out_valid_next),
+    .enable    (slot && |out_valid_next),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );

@@ -34,12 +34,41 @@ module kdpd_slice (
   output logic [3:0]  scan_out
 );
 
+  // With one lane the whole slice runs on every other edge of clk, and only
+  // the shared multipliers use both. tick is high in the cycles that end on
+  // a core edge; it starts with the reset, which the top releases in step
+  // with its own.
+  logic core_clk;
+  logic tick;
+
+  if (kdpd_pkg::LANES == 1) begin : g_half_rate
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        tick <= 1'b0;
+      else
+        tick <= !tick;
+    end
+
+    kdpd_clock_gate u_core_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (tick),
+      .scan_en   (scan_en),
+      .gated_clk (core_clk)
+    );
+  end else begin : g_full_rate
+    assign tick = 1'b1;
+    assign core_clk = clk;
+  end
+
   // The front takes the capture inputs into registers and drives the merge
   // outputs from registers, with its latency counted at these pins, so both
   // pass straight through. The tap outputs come from registers in the inverse
   // transform, and tap_hold must reach it in the same cycle.
   kdpd_slice_front u_front (
-    .clk        (clk),
+    .clk        (core_clk),
+    .fast_clk   (clk),
+    .tick       (tick),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .slice_id   (slice_id),
@@ -64,7 +93,7 @@ module kdpd_slice (
   logic [2:0]  received_log2;
   logic [31:0] received_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       received_valid <= 1'b0;
       received_start <= 1'b0;
@@ -74,7 +103,7 @@ module kdpd_slice (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     received_acc <= bin_acc;
     received_first <= bin_first;
     received_last <= bin_last;
@@ -89,7 +118,9 @@ module kdpd_slice (
   logic [15:0]   saturation_count;
 
   kdpd_accumulator u_accumulator (
-    .clk              (clk),
+    .clk              (core_clk),
+    .fast_clk         (clk),
+    .tick             (tick),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .slice_id         (slice_id),
@@ -115,7 +146,7 @@ module kdpd_slice (
   logic         solve_busy;
   logic [15:0]  singular_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n)
       solve_start <= 1'b0;
     else
@@ -123,7 +154,7 @@ module kdpd_slice (
   end
 
   kdpd_solver u_solver (
-    .clk            (clk),
+    .clk            (core_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .start          (solve_start),
@@ -146,7 +177,7 @@ module kdpd_slice (
   logic         transform_busy;
 
   kdpd_response_store u_response_store (
-    .clk        (clk),
+    .clk        (core_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .write      (resp_write),
@@ -159,7 +190,7 @@ module kdpd_slice (
   );
 
   kdpd_inverse_transform u_inverse_transform (
-    .clk       (clk),
+    .clk       (core_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .slice_id  (slice_id),
@@ -176,7 +207,7 @@ module kdpd_slice (
   // status
   logic [2:0] read_field;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       read_field <= 3'd0;
       sts_solve_done <= 1'b0;
@@ -188,7 +219,7 @@ module kdpd_slice (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     case (read_field)
       3'd0:    sts_read_data <= {16'h4B44, 8'(kdpd_pkg::LANES), 5'd0, slice_id};
       3'd1:    sts_read_data <= {16'd0, singular_count};

@@ -1,5 +1,7 @@
 module kdpd_slice_front (
   input  logic        clk,
+  input  logic        fast_clk,
+  input  logic        tick,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [2:0]  slice_id,
@@ -70,6 +72,8 @@ module kdpd_slice_front (
 
   kdpd_fft128 u_fft (
     .clk      (clk),
+    .fast_clk (fast_clk),
+    .tick     (tick),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .frame    (cap_frame),
@@ -85,6 +89,8 @@ module kdpd_slice_front (
 
   kdpd_polyphase_twiddle u_twiddle (
     .clk      (clk),
+    .fast_clk (fast_clk),
+    .tick     (tick),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .active   (active),

@@ -57,6 +57,39 @@ module kdpd_top (
     capture_slices_ready <= slice_reset_stage;
   end
 
+  // With one lane the top's core runs on every other edge of clk, in step
+  // with the slices, whose ticks start with their resets two cycles after
+  // this one. The capture pins' enable, the merge and the coefficient
+  // output stay on clk: the merge keeps its 8-cycle round trip and the
+  // coefficient port sends a set without gaps. slot marks the cycles in
+  // which the merge takes the slices' outputs.
+  logic core_clk;
+  logic tick;
+  logic slot;
+
+  if (kdpd_pkg::LANES == 1) begin : g_half_rate
+    always_ff @(posedge clk) begin
+      if (!core_rst_n)
+        tick <= 1'b0;
+      else
+        tick <= !tick;
+    end
+
+    kdpd_clock_gate u_core_gate (
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .enable    (tick),
+      .scan_en   (scan_en),
+      .gated_clk (core_clk)
+    );
+
+    assign slot = !tick;
+  end else begin : g_full_rate
+    assign tick = 1'b1;
+    assign core_clk = clk;
+    assign slot = 1'b1;
+  end
+
   // slice ports
   logic [7:0]       slice_cap_valid;
   logic [7:0]       slice_cap_buf;
@@ -383,7 +416,9 @@ module kdpd_top (
   logic        malformed;
 
   kdpd_capture_port u_capture (
-    .clk             (clk),
+    .clk             (core_clk),
+    .fast_clk        (clk),
+    .tick            (tick),
     .rst_n           (core_rst_n),
     .port_enable     (port_enable),
     .slices_ready    (capture_slices_ready),
@@ -422,7 +457,7 @@ module kdpd_top (
   logic        window_done;
 
   kdpd_block_control u_block_control (
-    .clk               (clk),
+    .clk               (core_clk),
     .rst_n             (core_rst_n),
     .block_done        (block_done),
     .block_buf         (block_buf),
@@ -450,6 +485,7 @@ module kdpd_top (
   // merge
   kdpd_merge u_merge (
     .clk               (clk),
+    .slot              (slot),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .spec_valid        (spec_valid[0]),
@@ -477,7 +513,7 @@ module kdpd_top (
   logic        set_done;
 
   kdpd_tap_sum u_tap_sum (
-    .clk       (clk),
+    .clk       (core_clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .tap_valid (tap_valid),
@@ -491,6 +527,7 @@ module kdpd_top (
 
   kdpd_coef_output u_coef_output (
     .clk         (clk),
+    .tick        (tick),
     .rst_n       (core_rst_n),
     .port_enable (port_enable),
     .scan_en     (scan_en),
@@ -510,7 +547,7 @@ module kdpd_top (
   logic        solving;
   logic [31:0] read_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       solving <= 1'b0;
       solve_done <= 1'b0;
@@ -520,7 +557,7 @@ module kdpd_top (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     read_data <= sts_read_data[read_index[18:16]];
   end
 
@@ -540,7 +577,7 @@ module kdpd_top (
     .apb_pready           (apb_pready),
     .apb_pslverr          (apb_pslverr),
     .irq                  (irq),
-    .clk                  (clk),
+    .clk                  (core_clk),
     .core_rst_n           (core_rst_n),
     .core_window_log2     (window_log2),
     .core_read_index      (read_index),
