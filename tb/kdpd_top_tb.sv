@@ -31,12 +31,20 @@ module kdpd_top_tb;
   localparam int CORE_READ_WAITS = 12;
   localparam int APB_TIMEOUT = 64;
 
+  // the package gives the schedule at two lanes; one lane doubles each of its figures in cycles
+  localparam int LANE_SCALE = 2 / LANES;
+  localparam int BLOCK_CYCLES = 1024 / LANES;
+  localparam int SOLVE_SPAN = LANE_SCALE * SOLVE_CYCLES;
+
   // blocks between windows in a sustained stream, from the window rules
-  localparam int GUARD_SUSTAINED = (ACC_DONE + SOLVE_READ_CYCLES + FRAME_CYCLES - 1) / FRAME_CYCLES - 1;
+  localparam int GUARD_SUSTAINED = (LANE_SCALE * (ACC_DONE + SOLVE_READ_CYCLES) + BLOCK_CYCLES - 1) / BLOCK_CYCLES - 1;
 
   // windows start TAPS_DONE apart once the taps bind: 31 or 32 blocks
-  localparam int TAPS_DONE = 16345;
-  localparam int GUARD_TAPS_PERIOD = TAPS_DONE / FRAME_CYCLES;
+  localparam int TAPS_DONE = LANE_SCALE * 16345;
+  localparam int GUARD_TAPS_PERIOD = TAPS_DONE / BLOCK_CYCLES;
+
+  // round trip from a slice's output register to its input register
+  localparam int ROUND_TRIP_MAX = 8;
 
   // source items
   localparam int ITEM_BLOCK   = 0;
@@ -208,6 +216,95 @@ module kdpd_top_tb;
     end
   end
 
+  bit required_trips = 1'b1;
+
+`ifdef KDPD_SLICE_PROBES
+  // round trip at the slice ports, from spec_start to the first bin_start after it, counted to the input register
+  logic [SLICES-1:0] probe_spec_valid;
+  logic [SLICES-1:0] probe_spec_start;
+  logic [SLICES-1:0] probe_bin_start;
+
+  assign probe_spec_valid = {dut.u_slice_7.spec_valid, dut.u_slice_6.spec_valid, dut.u_slice_5.spec_valid,
+                             dut.u_slice_4.spec_valid, dut.u_slice_3.spec_valid, dut.u_slice_2.spec_valid,
+                             dut.u_slice_1.spec_valid, dut.u_slice_0.spec_valid};
+  assign probe_spec_start = {dut.u_slice_7.spec_start, dut.u_slice_6.spec_start, dut.u_slice_5.spec_start,
+                             dut.u_slice_4.spec_start, dut.u_slice_3.spec_start, dut.u_slice_2.spec_start,
+                             dut.u_slice_1.spec_start, dut.u_slice_0.spec_start};
+  assign probe_bin_start = {dut.u_slice_7.bin_start, dut.u_slice_6.bin_start, dut.u_slice_5.bin_start,
+                            dut.u_slice_4.bin_start, dut.u_slice_3.bin_start, dut.u_slice_2.bin_start,
+                            dut.u_slice_1.bin_start, dut.u_slice_0.bin_start};
+
+  int round_trip_max = ROUND_TRIP_MAX;
+  longint trip_start [SLICES] = '{default: -1};
+  bit [SLICES-1:0] trip_spec_before = '0;
+  bit [SLICES-1:0] trip_bin_before = '0;
+  longint trip_reset_cycle = -1000;
+  int trips = 0;
+  int trip_shortest = 0;
+  int trip_longest = 0;
+
+  initial void'($value$plusargs("round_trip_max=%d", round_trip_max));
+
+  // a trip that a core reset may have cut is not owed
+  function automatic bit trip_excused(longint started);
+    return trip_reset_cycle + ROUND_TRIP_MAX >= started;
+  endfunction
+
+  always @(posedge clk) begin
+    bit spec_now;
+    bit bin_now;
+    int length;
+    if (!rst_n)
+      trip_reset_cycle = cycle;
+    for (int p = 0; p < SLICES; p++) begin
+      spec_now = (probe_spec_valid[p] === 1'b1 && probe_spec_start[p] === 1'b1);
+      bin_now = (probe_bin_start[p] === 1'b1);
+      if (checks_on && bin_now && !trip_bin_before[p]) begin
+        if (trip_start[p] < 0) begin
+          if (!trip_excused(cycle))
+            fail($sformatf("bin_start at slice %0d with no spec_start before it", p));
+        end else begin
+          length = int'(cycle - trip_start[p]) + 1;
+          if (trips == 0 || length < trip_shortest)
+            trip_shortest = length;
+          if (length > trip_longest)
+            trip_longest = length;
+          trips++;
+          if (length > round_trip_max)
+            fail($sformatf("round trip of %0d cycles at slice %0d: bin_start %0d cycles after spec_start, at most %0d",
+                           length, p, length - 1, round_trip_max));
+          trip_start[p] = -1;
+        end
+      end
+      if (checks_on && spec_now && !trip_spec_before[p]) begin
+        if (trip_start[p] >= 0 && !trip_excused(trip_start[p]))
+          fail($sformatf("spec_start at slice %0d, and no bin_start since the one %0d cycles before", p,
+                         cycle - trip_start[p]));
+        trip_start[p] = cycle;
+      end
+      trip_spec_before[p] = spec_now;
+      trip_bin_before[p] = bin_now;
+    end
+  end
+
+  function automatic void finish_trips();
+    foreach (trip_start[p])
+      if (trip_start[p] >= 0 && cycle - trip_start[p] >= round_trip_max && !trip_excused(trip_start[p]))
+        fail($sformatf("no bin_start at slice %0d since the spec_start %0d cycles before", p, cycle - trip_start[p]));
+    if (trips > 0) begin
+      if (trip_shortest != trip_longest)
+        note($sformatf("round trips of %0d to %0d cycles over %0d", trip_shortest, trip_longest, trips));
+      $display("FIGURE round_trip_cycles %0d", trip_longest);
+    end else if (required_trips) begin
+      fail("no round trip seen at the slice ports");
+    end
+  endfunction
+`else
+  function automatic void finish_trips();
+    note("round trip not checked: built without slice probes");
+  endfunction
+`endif
+
   // capture source
   int item_kind[$];
   int item_arg[$];
@@ -251,8 +348,11 @@ module kdpd_top_tb;
       if (rate_check && block_cycle.size() > rate_skip) begin
         if (gap > longest_gap)
           longest_gap = gap;
-        if (gap > FRAME_CYCLES + FRAME_CYCLES / 8)
+        if (gap > BLOCK_CYCLES + BLOCK_CYCLES / 8)
           fail($sformatf("block %0d accepted %0d cycles after the previous one", block_cycle.size(), gap));
+        if (gap < BLOCK_CYCLES - BLOCK_CYCLES / 8)
+          fail($sformatf("block %0d accepted %0d cycles after the previous one, a block takes %0d", block_cycle.size(),
+                         gap, BLOCK_CYCLES));
       end
     end
     block_source.push_back(source_id);
@@ -610,15 +710,15 @@ module kdpd_top_tb;
   endfunction
 
   // window size the core should use for a window whose first block was accepted at cycle accepted.
-  // its bin_start falls 711 to 1,800 cycles later and a write may take 64 cycles to reach the core,
-  // so a change inside that span leaves the value open (-1).
+  // its bin_start falls 711 to 1,800 cycles later (1,223 to 3,600 at one lane) and a write may take
+  // 64 cycles to reach the core, so a change inside that span leaves the value open (-1).
   function automatic int window_log2_at(longint accepted);
     int value;
     value = WINDOW_LOG2_RESET;
     for (int i = 0; i < ctrl_change_cycle.size(); i++) begin
-      if (ctrl_change_cycle[i] + 64 < accepted + 711)
+      if (ctrl_change_cycle[i] + 64 < accepted + BLOCK_CYCLES + SPEC_OFFSET + BIN_LATENCY)
         value = ctrl_change_value[i];
-      else if (ctrl_change_cycle[i] <= accepted + 1800 && ctrl_change_value[i] != value)
+      else if (ctrl_change_cycle[i] <= accepted + LANE_SCALE * 1800 && ctrl_change_value[i] != value)
         return -1;
     end
     return value;
@@ -954,26 +1054,26 @@ module kdpd_top_tb;
     // frames without cap_go right after the first block of a window, while its transform drains
     wait_blocks(1);
     source_on = 1'b0;
-    wait_cycles(3 * FRAME_CYCLES);
+    wait_cycles(3 * BLOCK_CYCLES);
     source_on = 1'b1;
 
     fork
       begin
         while (sets_done < 2) begin
-          wait_cycles(random_range(500, 2500));
+          wait_cycles(LANE_SCALE * random_range(500, 2500));
           if (random_range(0, 2) == 0) begin
             source_on = 1'b0;
-            wait_cycles(random_range(100, 1200));
+            wait_cycles(LANE_SCALE * random_range(100, 1200));
             source_on = 1'b1;
           end
         end
       end
       begin
         while (sets_done < 2) begin
-          wait_cycles(random_range(100, 400));
+          wait_cycles(LANE_SCALE * random_range(100, 400));
           if (random_range(0, 3) == 0) begin
             sink_hold = 1'b1;
-            wait_cycles(random_range(50, 900));
+            wait_cycles(LANE_SCALE * random_range(50, 900));
             sink_hold = 1'b0;
           end
         end
@@ -998,7 +1098,7 @@ module kdpd_top_tb;
       @(negedge clk);
     note("first set offered, sink held");
     wait_windows(2);
-    wait_cycles(SOLVE_CYCLES + 2 * FRAME_CYCLES);
+    wait_cycles(SOLVE_SPAN + 2 * BLOCK_CYCLES);
     note($sformatf("sink released, longest gap between blocks %0d cycles", longest_gap));
     if (sets_done != 0)
       fail("a set moved while coef_ready was low");
@@ -1058,7 +1158,7 @@ module kdpd_top_tb;
     apb_write(REG_CTRL, 32'h1);
     apb_write(REG_READ_INDEX, 32'h0003_0000);
     wait_windows(1);
-    wait_cycles(2000);
+    wait_cycles(LANE_SCALE * 2000);
     wait_service_idle();
     service_on = 1'b0;
     apb_write(REG_IRQ_STATUS, 32'h7);
@@ -1091,7 +1191,7 @@ module kdpd_top_tb;
   task automatic test_both_resets();
     int sets_before;
     start_stream("fullscale");
-    wait_cycles(random_range(2000, 9000));
+    wait_cycles(LANE_SCALE * random_range(2000, 9000));
 
     // both resets together, each at least its minimum length
     wait_service_idle();
@@ -1250,7 +1350,7 @@ module kdpd_top_tb;
       push_item(ITEM_PAUSE, 0);
       source_on = 1'b1;
       wait_blocks(1);
-      wait_cycles(2 * FRAME_CYCLES + SPEC_OFFSET + FRAME_CYCLES + BIN_LATENCY + ACC_DONE + 200);
+      wait_cycles(LANE_SCALE * (2 * FRAME_CYCLES + SPEC_OFFSET + FRAME_CYCLES + BIN_LATENCY + ACC_DONE + 200));
       apb_read(REG_IRQ_STATUS, data, error);
       if (data[IRQ_WINDOW_DONE] != (value == 0))
         fail($sformatf("CTRL %0d with core reset at %0d: WINDOW_DONE %b after one block",
@@ -1267,7 +1367,7 @@ module kdpd_top_tb;
 
     // inside the first window, past its first block's bin_start: the change waits for the next window
     wait_blocks(1);
-    wait_cycles(1900);
+    wait_cycles(LANE_SCALE * 1900);
     apb_write(REG_CTRL, case_log2 == 0 ? 1 : 0);
     note($sformatf("CTRL changed to %0d inside the first window", ctrl_value));
 
@@ -1323,7 +1423,7 @@ module kdpd_top_tb;
 
     // missing cap_last followed by a real block, which realignment discards
     wait_windows(1);
-    wait_cycles(1000);
+    wait_cycles(LANE_SCALE * 1000);
     push_item(ITEM_MISSING, 0);
     wait_blocks(block_source.size() + 2);
     push_item(ITEM_PAUSE, 0);
@@ -1342,7 +1442,7 @@ module kdpd_top_tb;
     int source;
     wait_windows(1);
     source = block_source[win_first[0]];
-    while (cycle < window_done_cycle + SOLVE_CYCLES + 64)
+    while (cycle < window_done_cycle + SOLVE_SPAN + 64)
       @(negedge clk);
     for (int slice = 0; slice < SLICES; slice++) begin
       apb_write(REG_READ_INDEX, {13'h0, 3'(slice), 7'h0, 3'd1, 6'(3 * slice)});
@@ -1353,7 +1453,7 @@ module kdpd_top_tb;
       wait_cycles(60);
       expect_read(REG_READ_DATA, 32'h0, $sformatf("%s: accumulator saturations of slice %0d", what, slice));
     end
-    if (cycle > window_done_cycle + TAPS_DONE - FRAME_CYCLES)
+    if (cycle > window_done_cycle + TAPS_DONE - BLOCK_CYCLES)
       fail($sformatf("%s: indexed reads ended %0d cycles after WINDOW_DONE, too close to the next solve", what,
                      cycle - window_done_cycle));
     note($sformatf("%s: counts of %0d slices read, %0d cycles after WINDOW_DONE", what, SLICES,
@@ -1383,6 +1483,18 @@ module kdpd_top_tb;
   logic [11:0] unmapped[6] = '{12'h034, 12'h038, 12'h0FC, 12'h100, 12'h800, 12'hFFC};
   logic [11:0] read_only[9] = '{REG_ID, REG_STATUS, REG_BLOCK_COUNT, REG_MALFORMED_COUNT, REG_WINDOW_COUNT,
                                 REG_FIRST_BLOCK, REG_THRESHOLD, REG_READ_DATA, REG_GUARD_BLOCKS};
+
+  // the capture port raises cap_ready at most every other cycle at one lane
+  task automatic expect_cap_ready(input string what);
+    bit seen;
+    seen = (cap_ready === 1'b1);
+    for (int i = 1; i < LANE_SCALE && !seen; i++) begin
+      @(negedge clk);
+      seen = (cap_ready === 1'b1);
+    end
+    if (!seen)
+      fail(what);
+  endtask
 
   task automatic test_registers();
     logic [31:0] data;
@@ -1510,8 +1622,7 @@ module kdpd_top_tb;
     // slices have left reset, two edges after it rises
     test_mode = 1'b1;
     wait_cycles(4);
-    if (cap_ready !== 1'b1)
-      fail("cap_ready low before a core reset in test mode");
+    expect_cap_ready("cap_ready low before a core reset in test mode");
     rst_n = 1'b0;
     @(negedge clk);
     if (cap_ready !== 1'b0 || coef_valid !== 1'b0)
@@ -1528,8 +1639,7 @@ module kdpd_top_tb;
         fail("cap_ready high before the slices left a core reset in test mode");
     end
     wait_cycles(16);
-    if (cap_ready !== 1'b1)
-      fail("cap_ready low after a core reset in test mode");
+    expect_cap_ready("cap_ready low after a core reset in test mode");
     test_mode = 1'b0;
     wait_cycles(120);
     expect_read(REG_CTRL, 32'h2, "CTRL after a core reset in test mode");
@@ -1622,6 +1732,7 @@ module kdpd_top_tb;
   task automatic finish_run();
     if (sets_compared < required_sets)
       fail($sformatf("%0d sets compared, the run needs %0d", sets_compared, required_sets));
+    finish_trips();
     $display("summary: %0d cycles, %0d blocks, %0d windows, %0d sets (%0d compared, %0d not compared, %0d failed, %0d abandoned)",
              cycle, block_source.size(), window_done_events, sets_done, sets_compared, sets_unchecked,
              sets_failed, sets_abandoned);
@@ -1656,14 +1767,18 @@ module kdpd_top_tb;
       "window_change":  begin watchdog_cycles = 50000; required_sets = 1; end
       "malformed":      begin watchdog_cycles = 60000; required_sets = 2; end
       "cases":          begin watchdog_cycles = 50000; required_sets = 2; end
-      "registers":      begin watchdog_cycles = 40000; required_sets = 0; end
+      "registers":      begin watchdog_cycles = 40000; required_sets = 0; required_trips = 1'b0; end
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");
         $finish;
       end
     endcase
+    watchdog_cycles *= LANE_SCALE;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    if (LANES < 1 || LANES > 2 || LANE_SCALE * FRAME_CYCLES != BLOCK_CYCLES)
+      fail($sformatf("LANES %0d, FRAME_CYCLES %0d: the bench scales the two-lane schedule to %0d cycles a block",
+                     LANES, FRAME_CYCLES, BLOCK_CYCLES));
 
     case (test_name)
       "workload":       test_workload();
