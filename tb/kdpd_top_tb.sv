@@ -216,6 +216,53 @@ module kdpd_top_tb;
     end
   end
 
+  // cap_ready spacing, at one lane one beat in every core cycle
+  int cap_ready_gap = LANE_SCALE;
+  longint cap_ready_last = -1;
+  longint cap_ready_closest = 0;
+  int cap_ready_highs = 0;
+  int cap_ready_breaks = 0;
+
+  // the plusarg can only widen the gap
+  initial begin
+    int gap;
+    if ($value$plusargs("cap_ready_gap=%d", gap) && gap > cap_ready_gap)
+      cap_ready_gap = gap;
+  end
+
+  // a break repeats in every beat, so only the first is reported and the rest are counted
+  always @(posedge clk) begin
+    longint spacing;
+    if (checks_on && cap_ready_gap > 1 && cap_ready === 1'b1) begin
+      if (cap_ready_last >= 0) begin
+        spacing = cycle - cap_ready_last;
+        if (cap_ready_highs == 1 || spacing < cap_ready_closest)
+          cap_ready_closest = spacing;
+        if (spacing < cap_ready_gap) begin
+          if (cap_ready_breaks == 0)
+            fail($sformatf("cap_ready high in cycle %0d and again in cycle %0d, at most once in any %0d cycles",
+                           cap_ready_last, cycle, cap_ready_gap));
+          cap_ready_breaks++;
+        end
+      end
+      cap_ready_last = cycle;
+      cap_ready_highs++;
+    end
+  end
+
+  function automatic void finish_cap_ready();
+    if (cap_ready_gap <= 1)
+      return;
+    if (cap_ready_highs < 2) begin
+      fail($sformatf("cap_ready high in %0d cycles, its spacing went unchecked", cap_ready_highs));
+      return;
+    end
+    if (cap_ready_breaks > 0)
+      note($sformatf("cap_ready closer than %0d cycles %0d times in %0d highs", cap_ready_gap, cap_ready_breaks,
+                     cap_ready_highs));
+    $display("FIGURE cap_ready_spacing %0d", cap_ready_closest);
+  endfunction
+
   bit required_trips = 1'b1;
 
 `ifdef KDPD_SLICE_PROBES
@@ -934,7 +981,7 @@ module kdpd_top_tb;
   task automatic wait_source_idle();
     while (!source_idle || cap_valid)
       @(negedge clk);
-    wait_cycles(24);
+    wait_cycles(LANE_SCALE * 24);
   endtask
 
   // streams: a case, its window size, the leading partial block, then blocks cyclically
@@ -1021,7 +1068,7 @@ module kdpd_top_tb;
     if (n >= 2)
       $display("FIGURE block_cycles %0.1f", real'(block_cycle[n - 1] - block_cycle[0]) / real'(n - 1));
     apb_write(REG_READ_INDEX, 32'h0);
-    wait_cycles(60);
+    wait_cycles(LANE_SCALE * 60);
     apb_read(REG_READ_DATA, data, error);
     if (error || data !== slice_id_word(0))
       fail($sformatf("READ_DATA field 0 of slice 0 is %08h", data));
@@ -1124,7 +1171,7 @@ module kdpd_top_tb;
     core_reset_with_access("mid-set");
     if (sets_abandoned != 1)
       fail($sformatf("%0d sets abandoned, expected 1", sets_abandoned));
-    wait_cycles(40);
+    wait_cycles(LANE_SCALE * 40);
     check_counts("after core reset");
     expect_read(REG_CTRL, case_log2, "CTRL kept through core reset");
     expect_read(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE kept through core reset");
@@ -1133,7 +1180,7 @@ module kdpd_top_tb;
 
     // in the middle of the first window, its second block on the port
     wait_blocks(1);
-    wait_cycles(40);
+    wait_cycles(LANE_SCALE * 40);
     if (win_first.size() != 0 && windows_epoch == core_epoch)
       fail("window done before its second block");
     wait_service_idle();
@@ -1175,7 +1222,7 @@ module kdpd_top_tb;
     expect_read(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after APB reset");
     expect_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after APB reset");
     expect_read(REG_READ_INDEX, 32'h0, "READ_INDEX after APB reset");
-    wait_cycles(120);
+    wait_cycles(LANE_SCALE * 120);
     expect_read(REG_READ_DATA, slice_id_word(0), "READ_DATA after APB reset");
     check_count_range("block flow through APB reset");
     apb_write(REG_IRQ_ENABLE, 32'h7);
@@ -1183,7 +1230,7 @@ module kdpd_top_tb;
 
     wait_sets(2);
     wait_windows(2);
-    repeat (40) @(negedge pclk);
+    repeat (LANE_SCALE * 40) @(negedge pclk);
     if (set_done_events != sets_done)
       fail($sformatf("%0d SET_DONE events for %0d sets", set_done_events, sets_done));
   endtask
@@ -1219,7 +1266,7 @@ module kdpd_top_tb;
     expect_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after both resets");
     apb_write(REG_CTRL, case_log2);
     apb_write(REG_IRQ_ENABLE, 32'h7);
-    wait_cycles(40);
+    wait_cycles(LANE_SCALE * 40);
     check_counts("after both resets");
     sets_before = sets_done;
     service_on = 1'b1;
@@ -1242,7 +1289,7 @@ module kdpd_top_tb;
         epoch_mark = steady_breaks;
       end
     join
-    wait_cycles(120);
+    wait_cycles(LANE_SCALE * 120);
   endtask
 
   int sweep_offsets[8] = '{0, 2, 4, 6, 9, 12, 16, 21};
@@ -1283,7 +1330,7 @@ module kdpd_top_tb;
           core_reset(8);
         end
       join
-      wait_cycles(40);
+      wait_cycles(LANE_SCALE * 40);
     end
     expect_read(REG_READ_DATA, slice_id_word(slice), "READ_DATA after the read sweep");
 
@@ -1292,7 +1339,7 @@ module kdpd_top_tb;
       slice = 1 + offset % 7;
       index = {13'h0, 3'(slice), 16'h0};
       apb_write(REG_READ_INDEX, 32'h0005_0000);
-      wait_cycles(40);
+      wait_cycles(LANE_SCALE * 40);
       fork
         apb_transfer(1'b1, REG_READ_INDEX, index, 4'hF, 1'b0, unused, error, waits, aborted);
         begin
@@ -1311,14 +1358,14 @@ module kdpd_top_tb;
         end
       join
       expect_read(REG_READ_INDEX, 32'h0, $sformatf("READ_INDEX after APB reset at %0d", offset));
-      wait_cycles(120);
+      wait_cycles(LANE_SCALE * 120);
       expect_read(REG_READ_DATA, slice_id_word(0), $sformatf("READ_DATA after APB reset at %0d", offset));
     end
 
     // core read across an APB reset: the next read, in the first cycle after it, is served afresh
     for (int offset = 0; offset < 12; offset++) begin
       apb_write(REG_READ_INDEX, {13'h0, 3'd4, 16'h0});
-      wait_cycles(60);
+      wait_cycles(LANE_SCALE * 60);
       expect_read(REG_READ_DATA, slice_id_word(4), $sformatf("READ_DATA before APB reset at %0d", offset));
       fork
         apb_transfer(1'b0, REG_READ_DATA, 32'h0, 4'h0, 1'b0, data, error, waits, aborted);
@@ -1446,11 +1493,11 @@ module kdpd_top_tb;
       @(negedge clk);
     for (int slice = 0; slice < SLICES; slice++) begin
       apb_write(REG_READ_INDEX, {13'h0, 3'(slice), 7'h0, 3'd1, 6'(3 * slice)});
-      wait_cycles(60);
+      wait_cycles(LANE_SCALE * 60);
       expect_read(REG_READ_DATA, pivot_mem[SLICES * source + slice],
                   $sformatf("%s: singular pivots of slice %0d", what, slice));
       apb_write(REG_READ_INDEX, {13'h0, 3'(slice), 7'h0, 3'd2, 6'(5 * slice)});
-      wait_cycles(60);
+      wait_cycles(LANE_SCALE * 60);
       expect_read(REG_READ_DATA, 32'h0, $sformatf("%s: accumulator saturations of slice %0d", what, slice));
     end
     if (cycle > window_done_cycle + TAPS_DONE - BLOCK_CYCLES)
@@ -1586,7 +1633,7 @@ module kdpd_top_tb;
 
     // a new index and an immediate read: data of the old or the new index
     apb_write(REG_READ_INDEX, {13'h0, 3'd2, 16'h0});
-    wait_cycles(40);
+    wait_cycles(LANE_SCALE * 40);
     apb_transfer(1'b1, REG_READ_INDEX, {13'h0, 3'd6, 16'h0}, 4'hF, 1'b0, unused, error, waits, aborted);
     apb_transfer(1'b0, REG_READ_DATA, 32'h0, 4'h0, 1'b1, data, error, waits, aborted);
     if (error || (data !== slice_id_word(2) && data !== slice_id_word(6)))
@@ -1614,7 +1661,7 @@ module kdpd_top_tb;
         apb_write(REG_CTRL, 32'h2);
       end
     join
-    wait_cycles(120);
+    wait_cycles(LANE_SCALE * 120);
     expect_read(REG_CTRL, 32'h2, "CTRL written in core reset");
     expect_read(REG_READ_DATA, slice_id_word(6), "READ_INDEX sent again after core reset");
 
@@ -1641,7 +1688,7 @@ module kdpd_top_tb;
     wait_cycles(16);
     expect_cap_ready("cap_ready low after a core reset in test mode");
     test_mode = 1'b0;
-    wait_cycles(120);
+    wait_cycles(LANE_SCALE * 120);
     expect_read(REG_CTRL, 32'h2, "CTRL after a core reset in test mode");
     expect_read(REG_READ_DATA, slice_id_word(6), "READ_INDEX sent again after a core reset in test mode");
 
@@ -1656,7 +1703,7 @@ module kdpd_top_tb;
     push_item(ITEM_PAUSE, 0);
     source_on = 1'b1;
     wait_source_idle();
-    repeat (12) @(negedge pclk);
+    repeat (LANE_SCALE * 12) @(negedge pclk);
     if (irq !== 1'b1)
       fail("irq low after a malformed block with MALFORMED enabled");
     expect_read(REG_IRQ_STATUS, 32'h2, "IRQ_STATUS after a malformed block");
@@ -1687,7 +1734,7 @@ module kdpd_top_tb;
     push_item(ITEM_PAUSE, 0);
     source_on = 1'b1;
     wait_source_idle();
-    repeat (30) @(negedge pclk);
+    repeat (LANE_SCALE * 30) @(negedge pclk);
     presetn = 1'b1;
     ctrl_changed(WINDOW_LOG2_RESET);
     expect_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after an event in APB reset");
@@ -1705,7 +1752,7 @@ module kdpd_top_tb;
       source_on = 1'b1;
       repeat (offset) @(negedge clk);
       apb_write(REG_IRQ_STATUS, 32'h2);
-      repeat (20) @(negedge pclk);
+      repeat (LANE_SCALE * 20) @(negedge pclk);
       apb_read(REG_IRQ_STATUS, data, error);
       if (data[IRQ_MALFORMED]) begin
         kept++;
@@ -1733,6 +1780,7 @@ module kdpd_top_tb;
     if (sets_compared < required_sets)
       fail($sformatf("%0d sets compared, the run needs %0d", sets_compared, required_sets));
     finish_trips();
+    finish_cap_ready();
     $display("summary: %0d cycles, %0d blocks, %0d windows, %0d sets (%0d compared, %0d not compared, %0d failed, %0d abandoned)",
              cycle, block_source.size(), window_done_events, sets_done, sets_compared, sets_unchecked,
              sets_failed, sets_abandoned);
