@@ -1,12 +1,12 @@
 # continuous integration: the README's test command is 'make ci'
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan ci-equiv
+.PHONY: ci ci-model ci-function ci-lanes1 ci-flow ci-early ci-floorplan ci-equiv
 
 CI_OUT := build/ci
 CI_CHECKS := lock,design,bench,mutants,coverage
 # the function checks run beside the slice flow, which takes 8 of the 15 cores
 CI_SIGNOFF_JOBS := 6
 
-ci: ci-model ci-function ci-flow ci-early ci-floorplan ci-equiv
+ci: ci-model ci-function ci-lanes1 ci-flow ci-early ci-floorplan ci-equiv
 
 ci-model: lint
 	python3 model/test_model.py
@@ -15,6 +15,16 @@ ci-model: lint
 ci-function:
 	signoff run signoff/kdpd_slice.toml --only $(CI_CHECKS) --out $(CI_OUT)/kdpd_slice -j $(CI_SIGNOFF_JOBS)
 	signoff run signoff/kdpd_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/kdpd_top -j $(CI_SIGNOFF_JOBS)
+
+# the one-lane design is built and run by the top bench alone; it is not laid out
+LANES1_RUNS := workload random_streams coef_stall core_reset apb_reset both_resets reset_sweep \
+  window_change malformed cases registers
+
+ci-lanes1:
+	@for run in $(LANES1_RUNS); do \
+	  LANES=1 tb/run.sh top $$run || exit 1; \
+	  grep -qx "BENCH PASS" build/bench/top_lanes1/$$run.log || { echo "one-lane run $$run did not pass"; exit 1; }; \
+	done
 
 # The top's stages wait for the slice's final database and timing views, which they read, so
 # one graph orders both levels. A second make here would build the top's placement beside ci-early.

@@ -58,9 +58,10 @@ First round
      - medium
      - The merge links stay 32 bits wide at both settings and carry a complex
        value every other cycle at ``LANES = 1``.
-     - Not run: ``LANES = 1`` is not built (see the README). A top run at
-       ``LANES = 1`` printing ``block_cycles = 1024`` is owed whenever the
-       parameter changes.
+     - Top bench at ``LANES = 1`` (``make ci-lanes1``, every run): the
+       round-trip check at the slice ports holds at 8 cycles and the
+       ``workload`` run prints ``block_cycles 1023.0`` (run 18). The
+       ``LANES = 1`` layout is not built.
    * - 5
      - ``cap_ready`` still reads 1 in the cycle the synchronized reset
        asserts, so a beat enters logic in reset; a clock-gated ``coef_valid``

@@ -70,6 +70,8 @@ A well-formed block is taken into the block flow and counted in
 ``BLOCK_COUNT``. At most one block is transformed every 512 cycles, and the
 top holds two blocks, so a source that sends faster sees ``cap_ready`` fall.
 A source that offers a beat every cycle gets one block every 512 cycles.
+With ``LANES = 1`` these figures are 1,024 cycles, and ``cap_ready`` is high
+in every other cycle at most.
 
 Coefficient stream
 ------------------

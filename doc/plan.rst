@@ -14,7 +14,8 @@ Levels and sizes
 item                   value
 =====================  ===========================================================
 levels                 ``kdpd_top``, ``kdpd_slice`` (``u_slice_0`` to ``u_slice_7``)
-sizing parameter       ``LANES = 2`` (``kdpd_pkg``), accepted range 1 to 2
+sizing parameter       ``LANES = 2`` (``kdpd_pkg``), accepted range 1 to 2;
+                       ``LANES = 1`` is built and tested, not laid out
 planned cells          37,000 per slice, 30,000 in the top's own logic
 macros per slice       7 x ``fakeram7_64x256``, 6 x ``fakeram7_128x64``,
                        1 x ``fakeregfile_64x64``
@@ -40,6 +41,13 @@ clocks at 10 ns, ``scan_en`` and ``test_mode`` high) and ``scan_capture``
 off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. The SRAM views are
 typical only, so their arcs carry a 10% derate and every figure through them
 is an estimate.
+
+With ``LANES = 1`` the slice and the top's core take ``clk`` through one clock
+gate each, whose enable is high in every other cycle. Timing treats these
+branches as ``clk`` and times every path in one period, so no multicycle path
+is declared. The shared multipliers' first-cycle registers, the merge, the
+coefficient output and the capture port's enable register are on ``clk``
+itself.
 
 Per-stage budget
 ^^^^^^^^^^^^^^^^

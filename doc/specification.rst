@@ -423,11 +423,33 @@ field  value
 Sizing parameter
 ----------------
 
-``LANES`` in ``kdpd_pkg`` is the number of real arithmetic lanes per slice.
-With ``LANES = 2`` the transform, the multiply-accumulate array and the merge
-link move one complex value per cycle and a block is accepted every 512
-cycles. With ``LANES = 1`` they would take two cycles per value and a block
-every 1,024 cycles.
+``LANES`` in ``kdpd_pkg`` is the number of real arithmetic lanes per slice,
+1 or 2. It is set at compile time by the macro ``KDPD_LANES`` and is 2 unless
+that is given. With ``LANES = 2`` the transform, the multiply-accumulate array
+and the merge link move one complex value per cycle and a block is accepted
+every 512 cycles.
+
+With ``LANES = 1`` the slices and the top's core are clocked on every other
+rising edge of ``clk``. Two cycles of ``clk`` then make one core cycle, and
+every figure of the block flow in this specification that is given in cycles
+holds in core cycles, so a block is accepted every 1,024 cycles of ``clk``.
+The transform's twiddle products, the polyphase twiddle and the
+multiply-accumulate units form the products of the real part in the first
+cycle of a core cycle and those of the imaginary part in the second, on half
+the multipliers, and the results are the same bit for bit at both settings.
+Three parts keep every edge of ``clk``:
+
+* the merge, so that the round trip stays at 8 cycles of ``clk``. It takes
+  the slices' outputs in the first cycle of each core cycle, and a value that
+  waits for a later slot (steps 0 and 64) waits one core cycle;
+* the coefficient output, so that a set is still sent without gaps;
+* the register that closes the capture port in reset, so that the port
+  closes in the same cycle at both settings.
+
+The top's core counts its core cycles from the release of its own reset and
+each slice from the release of its reset two cycles later, so all of them
+share one phase. Windows, guard blocks and the solver's schedule are the same
+in blocks and core cycles at both settings.
 
 Resets
 ------

@@ -43,10 +43,14 @@ run    level       stage reached           WNS (ps)   TNS (ns)    hold (ps)  ove
 16     slice       sign-off                +1.3       0.0         +6.0        --        0      15,308
 16     top         routed check            +4.2       0.0         +3.2        --        0      10,341
 17     top         sign-off                +4.2       0.0         +3.2        --        0      9,806
+18     slice       synthesis, one lane     -173       -218.5      --          --        --     11,926
+18     top         synthesis, one lane     -38.6      -2.44       --          --        --     6,202
+18     slice       one lane, global route  -186.2     -339.6      -2.9        --        --     15,794
+18     slice       one lane, routed        -244.3     -306.4      -3.7        --        0      15,794
 =====  ==========  ======================  =========  ==========  =========  ========  =====  ===========
 
 Records: ``run01_trial_synthesis.rst``, ``run02_slice_placement.rst``,
 ``run03_slice_route.rst``, ``run04_top_placement.rst``, ``run05_function_checks.rst``, ``run06_slice_eco_and_signoff.rst``, ``run07_slice_freeze.rst``, ``run08_slice_signoff.rst``, ``run09_top_route.rst``, ``run10_mutant_survivors.rst``, ``run11_top_hold_eco.rst``, ``run12_reset_and_flop_sizing.rst``,
 ``run13_hold_buffer_thresholds.rst``, ``run14_capture_clock_branch.rst``,
 ``run15_twelve_um_channel.rst``, ``run16_slice_area_recovery.rst``,
-``run17_joint_inputs_and_top_signoff.rst``.
+``run17_joint_inputs_and_top_signoff.rst``, ``run18_one_lane.rst``.
