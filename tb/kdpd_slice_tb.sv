@@ -12,8 +12,12 @@ module kdpd_slice_tb;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam int FIRST_FRAME = 400;
   localparam int SPEC_DELAY = FRAME_CYCLES + SPEC_OFFSET;
-  localparam int BIN_DELAY = SPEC_DELAY + BIN_LATENCY;
   localparam int FIELDS = 48;
+
+  // The schedule below counts core cycles, which are two cycles of clk at one lane. The merge keeps every
+  // edge of clk, so its round trip of 8 cycles is 4 core cycles there.
+  localparam int LANE_SCALE = 2 / LANES;
+  localparam int ROUND_TRIP = BIN_LATENCY + 1;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -90,7 +94,11 @@ module kdpd_slice_tb;
   int unsigned random_state = 32'h1234_5679;
   int errors = 0;
   longint cycle = 0;
+  longint core = 0;
+  bit core_first = 1'b1;
+  longint release_cycle = 0;
   bit checks_on = 1'b0;
+  int bin_delay = SPEC_DELAY + ROUND_TRIP / LANE_SCALE - 1;
 
   function automatic int unsigned random32();
     random_state ^= random_state << 13;
@@ -103,14 +111,20 @@ module kdpd_slice_tb;
     return low + int'(random32() % (high - low + 1));
   endfunction
 
+  function automatic string stamp();
+    if (LANES == 2)
+      return $sformatf("cycle %0d", cycle);
+    return $sformatf("cycle %0d, core %0d", cycle, core);
+  endfunction
+
   function automatic void fail(string what);
     errors++;
     if (errors <= 40)
-      $display("ERROR cycle %0d: %s", cycle, what);
+      $display("ERROR %s: %s", stamp(), what);
   endfunction
 
   function automatic void note(string what);
-    $display("note cycle %0d: %s", cycle, what);
+    $display("note %s: %s", stamp(), what);
   endfunction
 
   // case data
@@ -356,13 +370,28 @@ module kdpd_slice_tb;
       plan_block(b, first_frame + b, 1'b1, b == 0, b == case_blocks - 1);
   endfunction
 
-  always @(posedge clk) cycle <= cycle + 1;
+  // core cycles
+  function automatic bit core_edge();
+    return LANES == 2 || rst_n !== 1'b1 || (cycle + 1 - release_cycle) % 2 == 0;
+  endfunction
+
+  // core edges fall every other cycle from two cycles after rst_n rises, and every cycle in reset counts as one
+  task automatic release_reset();
+    rst_n = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    core <= core + core_edge();
+    core_first <= core_edge();
+  end
 
   // capture writes: a block goes into buffer (entry % 2) once the entry two before has freed it
   int write_entry = 0;
   int write_word = 0;
 
-  always @(posedge clk) begin
+  always @(posedge clk) if (core_edge()) begin
     longint start;
     longint deadline;
     bit write;
@@ -376,11 +405,11 @@ module kdpd_slice_tb;
       if (start < entry_write_from[write_entry])
         start = entry_write_from[write_entry];
       deadline = frame_cycle(entry_frame[write_entry]) - 1;
-      if (cycle + 1 >= start) begin
-        if (cycle + 1 > deadline)
+      if (core + 1 >= start) begin
+        if (core + 1 > deadline)
           fail($sformatf("capture of block entry %0d not written before its frame", write_entry));
         write = (random_range(0, 99) < write_percent)
-                || (deadline - cycle - 1 <= BLOCK_BEATS - write_word + 4);
+                || (deadline - core - 1 <= BLOCK_BEATS - write_word + 4);
       end
     end
     if (write) begin
@@ -402,10 +431,10 @@ module kdpd_slice_tb;
   end
 
   // frame timer
-  always @(posedge clk) begin
+  always @(posedge clk) if (core_edge()) begin
     longint next;
     int frame;
-    next = cycle + 1;
+    next = core + 1;
     if (rst_n && next >= FIRST_FRAME && (next - FIRST_FRAME) % FRAME_CYCLES == 0) begin
       frame = int'((next - FIRST_FRAME) / FRAME_CYCLES);
       cap_frame <= 1'b1;
@@ -434,13 +463,13 @@ module kdpd_slice_tb;
     logic [31:0] expected;
     found = -1;
     for (int p = 0; p < entries; p++) begin
-      offset = cycle - frame_cycle(entry_frame[p]) - SPEC_DELAY;
-      if (offset >= 0 && offset < FRAME_CYCLES && cycle < entry_cut[p]) begin
+      offset = core - frame_cycle(entry_frame[p]) - SPEC_DELAY;
+      if (offset >= 0 && offset < FRAME_CYCLES && core < entry_cut[p]) begin
         found = p;
         position = int'(offset);
       end
     end
-    if (checks_on) begin
+    if (checks_on && core_first) begin
       if (found < 0) begin
         if (spec_valid !== 1'b0 || spec_start !== 1'b0)
           fail($sformatf("spec_valid %b, spec_start %b outside a block's merge order", spec_valid, spec_start));
@@ -457,20 +486,20 @@ module kdpd_slice_tb;
     end
   end
 
-  // returned bins: lines 0 to 512 of entry p in cycles B to B + 512, B = F + 711
-  always @(posedge clk) begin
+  // returned bins: lines 0 to 512 of entry p in core cycles B to B + 512, B = F + 711 (F + 707 at one lane)
+  always @(posedge clk) if (core_edge()) begin
     longint next;
     longint line;
     bit valid;
     logic [31:0] data;
     logic [35:0] value;
     int started;
-    next = cycle + 1;
+    next = core + 1;
     valid = 1'b0;
     data = random32();
     started = -1;
     for (int p = 0; p < entries; p++) begin
-      line = next - frame_cycle(entry_frame[p]) - BIN_DELAY;
+      line = next - frame_cycle(entry_frame[p]) - bin_delay;
       if (line >= 0 && line < BIN_LINES && next < entry_cut[p]) begin
         value = bin_mem[entry_block[p] * BIN_LINES + int'(line)];
         if (line == 0)
@@ -509,13 +538,13 @@ module kdpd_slice_tb;
   int tap_window = 0;
   int tap_errors = 0;
 
-  always @(posedge clk) begin
+  always @(posedge clk) if (core_edge()) begin
     longint next;
     longint last_bin;
-    next = cycle + 1;
+    next = core + 1;
     cfg_solve <= 1'b0;
     if (rst_n && solves < windows) begin
-      last_bin = frame_cycle(entry_frame[window_last[solves]]) + BIN_DELAY;
+      last_bin = frame_cycle(entry_frame[window_last[solves]]) + bin_delay;
       if (next >= last_bin + ACC_DONE && (solves == 0 || taps_taken[solves - 1] == TAP_VALUES
                                                        || window_dropped[solves - 1])) begin
         cfg_solve <= 1'b1;
@@ -527,15 +556,15 @@ module kdpd_slice_tb;
 
   always @(posedge clk) begin
     logic [39:0] expected;
-    if (checks_on) begin
+    if (checks_on && core_first) begin
       if ($isunknown(tap_valid) || $isunknown(sts_solve_done) || $isunknown(sts_busy) || $isunknown(spec_valid))
         fail("unknown control output");
 
-      if (tap_valid === 1'b1 && (tap_window >= solves || cycle <= solve_cycle[tap_window] + SOLVE_CYCLES))
+      if (tap_valid === 1'b1 && (tap_window >= solves || core <= solve_cycle[tap_window] + SOLVE_CYCLES))
         fail("tap_valid before the inverse transform starts");
 
       // busy until the last tap value of the window has moved, also while tap_hold keeps values waiting
-      if (tap_window < solves && cycle >= solve_cycle[tap_window] + 8 && sts_busy !== 1'b1)
+      if (tap_window < solves && core >= solve_cycle[tap_window] + 8 && sts_busy !== 1'b1)
         fail($sformatf("sts_busy low with %0d tap values of window %0d not taken", TAP_VALUES - taps_taken[tap_window],
                        tap_window));
 
@@ -550,9 +579,9 @@ module kdpd_slice_tb;
         end
         taps_taken[tap_window]++;
         if (taps_taken[tap_window] == TAP_VALUES) begin
-          taps_cycle[tap_window] = cycle;
+          taps_cycle[tap_window] = core;
           note($sformatf("window %0d: all tap values taken, %0d cycles after cfg_solve", tap_window,
-                         cycle - solve_cycle[tap_window]));
+                         core - solve_cycle[tap_window]));
           tap_window++;
         end
       end
@@ -565,23 +594,41 @@ module kdpd_slice_tb;
           fail("sts_solve_done after a reset ended the solve");
         end else begin
           done_count[solves - 1]++;
-          if (cycle <= solve_cycle[solves - 1] + (PAIRS - 1) * SOLVE_PAIR_CYCLES
-              || cycle > solve_cycle[solves - 1] + SOLVE_CYCLES)
-            fail($sformatf("sts_solve_done %0d cycles after cfg_solve", cycle - solve_cycle[solves - 1]));
+          if (core <= solve_cycle[solves - 1] + (PAIRS - 1) * SOLVE_PAIR_CYCLES
+              || core > solve_cycle[solves - 1] + SOLVE_CYCLES)
+            fail($sformatf("sts_solve_done %0d cycles after cfg_solve", core - solve_cycle[solves - 1]));
         end
       end
 
       // busy through the solve and the inverse transform, idle once the taps are taken; the rise may lag cfg_solve
-      if (solves > 0 && !window_dropped[solves - 1] && cycle >= solve_cycle[solves - 1] + 8
-          && cycle <= solve_cycle[solves - 1] + SOLVE_CYCLES && sts_busy !== 1'b1)
-        fail($sformatf("sts_busy low %0d cycles after cfg_solve", cycle - solve_cycle[solves - 1]));
+      if (solves > 0 && !window_dropped[solves - 1] && core >= solve_cycle[solves - 1] + 8
+          && core <= solve_cycle[solves - 1] + SOLVE_CYCLES && sts_busy !== 1'b1)
+        fail($sformatf("sts_busy low %0d cycles after cfg_solve", core - solve_cycle[solves - 1]));
       if (tap_window == solves && sts_busy !== 1'b0
-          && (solves == 0 ? cycle > 64 : cycle > taps_cycle[solves - 1] + 8))
+          && (solves == 0 ? core > 64 : core > taps_cycle[solves - 1] + 8))
         fail("sts_busy high with no solve or tap value left");
     end
   end
 
+  // the checks above sample the first cycle of a core cycle, as the merge does, and the outputs must hold
+  // through the second
+  logic [108:0] outputs_held;
+  int hold_errors = 0;
+
   always @(posedge clk) begin
+    logic [108:0] outputs;
+    outputs = {spec_valid, spec_start, spec_data, tap_valid, tap_data, sts_read_data, sts_solve_done, sts_busy};
+    if (core_first) begin
+      outputs_held = outputs;
+    end else if (checks_on && outputs !== outputs_held) begin
+      hold_errors++;
+      if (hold_errors <= 6)
+        fail($sformatf("outputs changed inside a core cycle: %028h, %028h in its first cycle", outputs,
+                       outputs_held));
+    end
+  end
+
+  always @(posedge clk) if (core_edge()) begin
     if (hold_burst > 0) begin
       hold_burst--;
       tap_hold <= 1'b1;
@@ -597,7 +644,7 @@ module kdpd_slice_tb;
   task automatic expect_field(input int field, input int pair, input logic [31:0] expected, input string what);
     @(negedge clk);
     cfg_read_index = {3'(field), 6'(pair)};
-    repeat (8) @(negedge clk);
+    repeat (8 * LANE_SCALE) @(negedge clk);
     if (sts_read_data !== expected)
       fail($sformatf("%s: field %0d pair %0d reads %08h, expected %08h", what, field, pair, sts_read_data, expected));
   endtask
@@ -626,13 +673,13 @@ module kdpd_slice_tb;
     // a guard block during the solve, then the same blocks again once the solver has read every pair
     if (count > 1) begin
       plan_block(0, case_blocks + 2, 1'b0, 1'b0, 1'b0);
-      second = int'((frame_cycle(entry_frame[window_last[0]]) + BIN_DELAY + ACC_DONE + SOLVE_READ_CYCLES
-                      + 2 * FRAME_CYCLES - FIRST_FRAME - BIN_DELAY + FRAME_CYCLES - 1) / FRAME_CYCLES);
+      second = int'((frame_cycle(entry_frame[window_last[0]]) + bin_delay + ACC_DONE + SOLVE_READ_CYCLES
+                      + 2 * FRAME_CYCLES - FIRST_FRAME - bin_delay + FRAME_CYCLES - 1) / FRAME_CYCLES);
       plan_window(second);
     end
 
     repeat (12) @(negedge clk);
-    rst_n = 1'b1;
+    release_reset();
     repeat (4) @(negedge clk);
     checks_on = 1'b1;
     expect_field(0, 0, {16'h4B44, 8'(LANES), 5'd0, 3'(case_slice)}, "after reset");
@@ -641,13 +688,13 @@ module kdpd_slice_tb;
       while (solves <= w || done_count[w] == 0)
         @(negedge clk);
       if (w + 1 < count) begin
-        repeat (16) @(negedge clk);
+        repeat (16 * LANE_SCALE) @(negedge clk);
         check_fields($sformatf("window %0d after its solve", w));
       end
       while (taps_taken[w] < TAP_VALUES)
         @(negedge clk);
     end
-    repeat (64) @(negedge clk);
+    repeat (64 * LANE_SCALE) @(negedge clk);
     if (tap_valid !== 1'b0)
       fail("tap_valid high after all tap values were taken");
     check_fields("after the last window");
@@ -661,7 +708,7 @@ module kdpd_slice_tb;
 
   // short resets at chosen points
   task automatic wait_cycle(input longint target);
-    while (cycle < target)
+    while (core < target)
       @(negedge clk);
   endtask
 
@@ -678,23 +725,23 @@ module kdpd_slice_tb;
       @(negedge clk);
       if (i == 0) begin
         for (int p = 0; p < entries; p++)
-          if (entry_cut[p] > cycle)
-            entry_cut[p] = cycle;
+          if (entry_cut[p] > core)
+            entry_cut[p] = core;
         for (int w = tap_window; w < windows; w++) begin
           window_dropped[w] = 1'b1;
-          taps_cycle[w] = cycle;
+          taps_cycle[w] = core;
         end
         solves = windows;
         tap_window = windows;
       end
       if (i == length - 1)
-        rst_n = 1'b1;
+        release_reset();
       if (tap_valid !== 1'b0 || sts_busy !== 1'b0 || sts_solve_done !== 1'b0 || spec_valid !== 1'b0
           || spec_start !== 1'b0)
         fail($sformatf("%0d cycles into a reset %s: tap_valid %b, sts_busy %b, sts_solve_done %b, spec_valid %b, spec_start %b",
                        i + 1, what, tap_valid, sts_busy, sts_solve_done, spec_valid, spec_start));
     end
-    write_from = cycle;
+    write_from = core;
     expect_field(0, 17, {16'h4B44, 8'(LANES), 5'd0, 3'(case_slice)}, {"reset ", what});
     expect_field(1, 3, 32'h0, {"singular pivots after the reset ", what});
     expect_field(2, 40, 32'h0, {"accumulator saturations after the reset ", what});
@@ -711,7 +758,7 @@ module kdpd_slice_tb;
 
     plan_block(0, 0, 1'b1, 1'b1, 1'b0);
     repeat (12) @(negedge clk);
-    rst_n = 1'b1;
+    release_reset();
     repeat (4) @(negedge clk);
     checks_on = 1'b1;
 
@@ -720,18 +767,18 @@ module kdpd_slice_tb;
     pulse_reset(2, "as the merge order starts");
 
     // last block of a window in accumulation
-    plan_window(frame_after(cycle) + 1);
-    wait_cycle(frame_cycle(entry_frame[entries - 1]) + BIN_DELAY + random_range(100, 500));
+    plan_window(frame_after(core) + 1);
+    wait_cycle(frame_cycle(entry_frame[entries - 1]) + bin_delay + random_range(100, 500));
     pulse_reset(1, "in the accumulation");
 
-    plan_window(frame_after(cycle) + 1);
+    plan_window(frame_after(core) + 1);
     window = windows - 1;
     while (solves <= window)
       @(negedge clk);
     wait_cycle(solve_cycle[window] + random_range(100, SOLVE_READ_CYCLES));
     pulse_reset(8, "in the solve");
 
-    plan_window(frame_after(cycle) + 1);
+    plan_window(frame_after(core) + 1);
     window = windows - 1;
     offset = random_range(1, TAP_VALUES - 1);
     while (taps_taken[window] < offset)
@@ -739,13 +786,13 @@ module kdpd_slice_tb;
     pulse_reset(3, "in the inverse transform");
 
     // a whole window after the resets
-    plan_window(frame_after(cycle) + 1);
+    plan_window(frame_after(core) + 1);
     window = windows - 1;
     while (solves <= window || done_count[window] == 0)
       @(negedge clk);
     while (taps_taken[window] < TAP_VALUES)
       @(negedge clk);
-    repeat (64) @(negedge clk);
+    repeat (64 * LANE_SCALE) @(negedge clk);
     if (tap_valid !== 1'b0)
       fail("tap_valid high after all tap values were taken");
     check_fields("after the resets");
@@ -799,7 +846,9 @@ module kdpd_slice_tb;
       "slice_s3": watchdog_cycles = 120000;
       default: watchdog_cycles = 30000;
     endcase
+    watchdog_cycles *= LANE_SCALE;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("bin_delay=%d", bin_delay));
 
     case (test_name)
       "slice_s0", "slice_s5": run_windows(test_name, 1);
