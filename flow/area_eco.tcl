@@ -26,7 +26,6 @@ set area_setup_floor 100.0
 # a smaller buffer can be the faster one at a light load, so hold keeps a margin too
 set area_hold_floor 25.0
 set area_max_loads 3
-set area_cells 500
 set candidates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $area_from_master} continue

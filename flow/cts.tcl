@@ -16,12 +16,23 @@ set_wire_rc -clock -layer M5
 
 # The macros' clock pins are taken off the tree builder, which would balance them on a tree of
 # their own far ahead of the registers. Each gets a buffer on a register branch afterwards.
+# Each pin remembers the clock it came from: the port, or the output of the clock gate that
+# drives it when the slice runs at half rate.
 set macro_clock_pins {}
+set macro_clock_source [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      set source_net [$iterm getNet]
+      set source root
+      foreach other [$source_net getITerms] {
+        if {[$other isOutputSignal]} {
+          set source [list [[$other getInst] getName] [[$other getMTerm] getName]]
+        }
+      }
       lappend macro_clock_pins $iterm
+      dict set macro_clock_source $iterm $source
       $iterm disconnect
     }
   }
@@ -37,26 +48,32 @@ proc driver_of {net} {
   return NULL
 }
 set clock_root [$block findNet clk]
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || $net eq $clock_root} continue
-  set driver [driver_of $net]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set has_register 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} { set has_register 1; break }
+# leaf nets below a clock net: nets that clock scan flops and lead back to it through buffers alone
+proc leaves_below {block top_net} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $top_net} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set has_register 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} { set has_register 1; break }
+    }
+    if {!$has_register} continue
+    set up $net
+    set hops 0
+    while {$up ne $top_net && $hops < 20} {
+      set up_driver [driver_of $up]
+      if {$up_driver eq "NULL" || ![string match BUF* [[[$up_driver getInst] getMaster] getName]]} { set up NULL; break }
+      set up [[[$up_driver getInst] findITerm A] getNet]
+      incr hops
+    }
+    if {$up eq $top_net} { lappend leaves $net }
   }
-  if {!$has_register} continue
-  set up $net
-  set hops 0
-  while {$up ne $clock_root && $hops < 20} {
-    set up_driver [driver_of $up]
-    if {$up_driver eq "NULL" || ![string match BUF* [[[$up_driver getInst] getMaster] getName]]} { set up NULL; break }
-    set up [[[$up_driver getInst] findITerm A] getNet]
-    incr hops
-  }
-  if {$up eq $clock_root} { lappend leaves $net }
+  return $leaves
 }
+set leaves_of [dict create root [leaves_below $block $clock_root]]
+set leaves [dict get $leaves_of root]
 puts "ungated leaf nets: [llength $leaves]"
 
 # each macro's buffer hangs on the parent net of the nearest leaf, level with the registers
@@ -67,9 +84,16 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
   set box [[lindex $pins 0] getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set source [dict get $macro_clock_source [lindex $pins 0]]
+  if {![dict exists $leaves_of $source]} {
+    lassign $source gate_name gate_pin
+    set gate_net [[[$block findInst $gate_name] findITerm $gate_pin] getNet]
+    dict set leaves_of $source [leaves_below $block $gate_net]
+    puts "leaf nets below $gate_name/$gate_pin: [llength [dict get $leaves_of $source]]"
+  }
   set best NULL
   set best_distance 1e18
-  foreach net $leaves {
+  foreach net [dict get $leaves_of $source] {
     set driver_inst [[driver_of $net] getInst]
     lassign [$driver_inst getLocation] dx dy
     set distance [expr {abs($dx - $px) + abs($dy - $py)}]

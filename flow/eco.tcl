@@ -60,6 +60,53 @@ foreach name [dict keys $early_leaves] {
 puts "eco: [dict size $early_leaves] leaf clock buffers raised to $clock_root_buffer"
 write_summary 10_eco "early leaves"
 
+# late leaves
+# At one lane the products hang on a clock gate whose branch reaches them about 55 ps before the
+# twiddle registers that launch into them, and a few other leaves miss by a little too. A leaf
+# whose flops all miss setup by a little and launch with ample slack gets a smaller buffer,
+# which clocks them later.
+if {$eco_late_registers ne ""} {
+  set late_master BUFx2_ASAP7_75t_L
+  set late_launch_floor 40.0
+  set late_capture_floor 5.0
+  set late_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match $eco_late_registers [$inst getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    dict lappend late_nets [[$clock_pin getNet] getName] [$inst getName]
+  }
+  set late_leaves {}
+  dict for {net_name names} $late_nets {
+    set driver NULL
+    set others 0
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {![string match $eco_late_registers [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+        incr others
+      }
+    }
+    if {$driver eq "NULL" || $others || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set capture 1e9
+    set launch 1e9
+    foreach name $names {
+      set capture [expr {min($capture, [get_property [get_pins $name/D] slack_max])}]
+      set launch [expr {min($launch, [get_property [get_pins $name/QN] slack_max])}]
+    }
+    if {$capture < $late_capture_floor && $launch > $late_launch_floor} {
+      lappend late_leaves [$driver getName]
+    }
+  }
+  foreach name $late_leaves {
+    replace_cell [get_cells $name] $late_master
+  }
+  puts "eco: [llength $late_leaves] leaf clock buffers lowered to $late_master"
+  write_summary 10_eco "late leaves"
+}
+
 # repair on the extracted wires, sizes and thresholds first
 # The placed flow leaves SLVT at about 25% of cells under its leakage bound. Here the bound is
 # looser, because only the few hundred failing paths are swapped, which adds about one point.

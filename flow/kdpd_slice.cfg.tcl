@@ -1,4 +1,7 @@
 set macro_masters {fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64}
+
+# sizing parameter of the build, as the RTL takes it
+set lanes [expr {[info exists ::env(KDPD_LANES)] ? $::env(KDPD_LANES) : 2}]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # floorplan
@@ -71,8 +74,8 @@ set scan_chains {
   {scan_in[2] scan_out[2] *}
   {scan_in[3] scan_out[3] *}
 }
-# over the 2,500 of the plan: 13,075 flops in four chains need 3,269 each, and 2,500 would take six
-set scan_chain_limit 3300
+# over the 2,500 of the plan: 13,846 flops in four chains need 3,462 each, and 2,500 would take six
+set scan_chain_limit 3500
 set scan_last_exclude {}
 
 # global placement
@@ -94,6 +97,17 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set layer_adjustment 0.25
 set top_routing_layer M6
+
+# routed ECO
+# The one-lane products take useful skew, and the one-lane slice routes inside its utilization
+# window without the area recovery that the two-lane slice needs.
+if {$lanes == 1} {
+  set eco_late_registers {*}
+  set area_cells 0
+} else {
+  set eco_late_registers {}
+  set area_cells 500
+}
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
