@@ -16,14 +16,19 @@ ci-function:
 	signoff run signoff/kdpd_slice.toml --only $(CI_CHECKS) --out $(CI_OUT)/kdpd_slice -j $(CI_SIGNOFF_JOBS)
 	signoff run signoff/kdpd_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/kdpd_top -j $(CI_SIGNOFF_JOBS)
 
-# the one-lane design is built and run by the top bench alone; it is not laid out
+# the one-lane design is built and run by both benches
 LANES1_RUNS := workload random_streams coef_stall core_reset apb_reset both_resets reset_sweep \
   window_change malformed cases registers
+LANES1_SLICE_RUNS := slice_s0 slice_s3 slice_s5 tap_hold
 
 ci-lanes1:
 	@for run in $(LANES1_RUNS); do \
 	  LANES=1 tb/run.sh top $$run || exit 1; \
 	  grep -qx "BENCH PASS" build/bench/top_lanes1/$$run.log || { echo "one-lane run $$run did not pass"; exit 1; }; \
+	done
+	@for run in $(LANES1_SLICE_RUNS); do \
+	  LANES=1 tb/run.sh slice $$run || exit 1; \
+	  grep -qx "BENCH PASS" build/bench/slice_lanes1/$$run.log || { echo "one-lane slice run $$run did not pass"; exit 1; }; \
 	done
 
 # The top's stages wait for the slice's final database and timing views, which they read, so
