@@ -119,8 +119,6 @@ set_opt_config -limit_sizing_leakage $eco_leakage_limit
 # by 0.8 points.
 unset_dont_use [get_lib_cells {SDFHx2_ASAP7_75t_R SDFHx3_ASAP7_75t_R SDFHx4_ASAP7_75t_R}]
 
-# the margin covers the change in the rerouted wires' extraction
-set eco_setup_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap}
 write_summary 10_eco "sized"
 if {[sta::worst_slack_cmd max] < 0} {

@@ -101,6 +101,8 @@ set top_routing_layer M6
 # routed ECO
 # The one-lane products take useful skew, and the one-lane slice routes inside its utilization
 # window without the area recovery that the two-lane slice needs.
+# the setup margin covers the change in the rerouted wires' extraction
+set eco_setup_margin 5
 if {$lanes == 1} {
   set eco_late_registers {*}
   set area_cells 0
