@@ -358,7 +358,8 @@ cycles. At each frame start it pulses ``cap_frame`` to all slices, with
   with ``j = 0``; ``SPEC_OFFSET = 192``.
 
 A frame without ``cap_go`` produces no ``spec_valid`` in the next frame. The
-top raises ``bin_start`` 7 cycles after ``spec_start``. The capture buffer
+top raises ``bin_start`` 7 cycles after ``spec_start`` (see Sizing parameter
+for one lane). The capture buffer
 named by ``cap_go_buf`` is free again from ``F + 512``.
 
 Slice interface
@@ -450,6 +451,13 @@ The top's core counts its core cycles from the release of its own reset and
 each slice from the release of its reset two cycles later, so all of them
 share one phase. Windows, guard blocks and the solver's schedule are the same
 in blocks and core cycles at both settings.
+
+The merge's latency is the exception to counting in core cycles. The top
+still raises ``bin_start`` 8 cycles of ``clk`` after the slice's output
+register launched ``spec_start``, which is 3 core cycles after the core cycle
+that carries ``spec_start`` and not 7. A slice's outputs come from registers
+on core edges and hold through both cycles of a core cycle, and it samples
+its inputs on core edges only.
 
 Resets
 ------
