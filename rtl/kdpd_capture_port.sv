@@ -39,11 +39,26 @@ module kdpd_capture_port (
   // port_enable crosses the die, so it is taken into a register at the pin.
   // It stays on the fast clock, so that the port closes in the same cycle
   // at either lane count. With one lane the port takes a beat only in the
-  // cycle that ends on a core edge.
-  assign cap_ready = ready && pin_enable && tick;
-
+  // cycle that ends on a core edge, and cap_ready leaves from a register
+  // of its own, because tick and ready cross the die to the pin. ready
+  // changes only on core edges, so that register takes the value that
+  // ready && pin_enable && tick will have in the next cycle.
   always_ff @(posedge fast_clk) begin
     pin_enable <= port_enable;
+  end
+
+  if (kdpd_pkg::LANES == 1) begin : g_half_rate
+    logic ready_pin;
+    logic lanes_unused;
+
+    always_ff @(posedge fast_clk) begin
+      ready_pin <= rst_n && !tick && port_enable && ready;
+    end
+
+    assign cap_ready = ready_pin;
+    assign lanes_unused = pin_enable;
+  end else begin : g_full_rate
+    assign cap_ready = ready && pin_enable && tick;
   end
 
   always_ff @(posedge clk) begin
