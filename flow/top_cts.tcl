@@ -44,11 +44,19 @@ set_wire_rc -clock -layer M5
 set capture_net [odb::dbNet_create $block clk_capture]
 $capture_net setSigType CLOCK
 set capture_registers {}
+# The branch starts where the registers' clock comes from: the clock port, or at one lane the
+# output of the core's clock gate, which they must stay behind.
+set capture_sources [dict create]
 set capture_cells [get_fanout -from [get_ports {cap_valid cap_data* cap_last}] -endpoints_only -only_cells]
 foreach inst $capture_cells {
   set db_inst [sta::sta_to_db_inst $inst]
   foreach iterm [$db_inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+      set source port
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { set source [list [[$other getInst] getName] [[$other getMTerm] getName]] }
+      }
+      dict set capture_sources $source 1
       $iterm disconnect
       $iterm connect $capture_net
       lappend capture_registers $db_inst
@@ -56,6 +64,8 @@ foreach inst $capture_cells {
   }
 }
 puts "capture branch: [llength $capture_registers] registers"
+if {[dict size $capture_sources] != 1} { error "capture registers on [dict size $capture_sources] clocks" }
+set capture_source [lindex [dict keys $capture_sources] 0]
 
 # The slices' clock pins are sinks like the registers. Their views carry the slice's own tree
 # (max_clock_tree_path), so the builder reaches them that much earlier than the top's registers.
@@ -63,6 +73,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
 
 # the branch: a root buffer on the clock port's net beside the pin, and a tree of its own
 set clock_net [[$block findBTerm clk] getNet]
+set branch_source $clock_net
+if {$capture_source ne "port"} {
+  set branch_source [[[$block findInst [lindex $capture_source 0]] findITerm [lindex $capture_source 1]] getNet]
+}
 set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2}]
 set pin_y [expr {[$clock_pin_box yMax] + [ord::microns_to_dbu 4.0]}]
@@ -78,7 +92,7 @@ proc capture_buffer {name master x y input output} {
 set branch_net [odb::dbNet_create $block clk_capture_root]
 $branch_net setSigType CLOCK
 capture_buffer capture_clkbuf_root $clock_root_buffer $pin_x $pin_y $branch_net $capture_net
-set delay_head [capture_buffer capture_clkbuf_delay_0 BUFx4_ASAP7_75t_L $pin_x $pin_y $clock_net $branch_net]
+set delay_head [capture_buffer capture_clkbuf_delay_0 BUFx4_ASAP7_75t_L $pin_x $pin_y $branch_source $branch_net]
 detailed_placement
 clock_tree_synthesis -clk_nets clk_capture -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size
@@ -108,7 +122,7 @@ while {1} {
   $net setSigType CLOCK
   [$delay_head findITerm A] disconnect
   [$delay_head findITerm A] connect $net
-  set delay_head [capture_buffer capture_clkbuf_delay_$delay_count BUFx4_ASAP7_75t_L $pin_x $pin_y $clock_net $net]
+  set delay_head [capture_buffer capture_clkbuf_delay_$delay_count BUFx4_ASAP7_75t_L $pin_x $pin_y $branch_source $net]
   incr delay_count
 }
 
