@@ -61,7 +61,8 @@ First round
      - Top bench at ``LANES = 1`` (``make ci-lanes1``, every run): the
        round-trip check at the slice ports holds at 8 cycles and the
        ``workload`` run prints ``block_cycles 1023.0`` (run 18). The
-       ``LANES = 1`` layout is not built.
+       slice bench runs at ``LANES = 1`` too (``make ci-lanes1``). The
+       one-lane slice is laid out and its top is not closed (run 19).
    * - 5
      - ``cap_ready`` still reads 1 in the cycle the synchronized reset
        asserts, so a beat enters logic in reset; a clock-gated ``coef_valid``

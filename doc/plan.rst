@@ -15,7 +15,8 @@ item                   value
 =====================  ===========================================================
 levels                 ``kdpd_top``, ``kdpd_slice`` (``u_slice_0`` to ``u_slice_7``)
 sizing parameter       ``LANES = 2`` (``kdpd_pkg``), accepted range 1 to 2;
-                       ``LANES = 1`` is built and tested, not laid out
+                       ``LANES = 1`` is built and tested, its slice laid
+                       out, its top not closed
 planned cells          37,000 per slice, 30,000 in the top's own logic
 macros per slice       7 x ``fakeram7_64x256``, 6 x ``fakeram7_128x64``,
                        1 x ``fakeregfile_64x64``
@@ -46,8 +47,15 @@ With ``LANES = 1`` the slice and the top's core take ``clk`` through one clock
 gate each, whose enable is high in every other cycle. Timing treats these
 branches as ``clk`` and times every path in one period, so no multicycle path
 is declared. The shared multipliers' first-cycle registers, the merge, the
-coefficient output and the capture port's enable register are on ``clk``
-itself.
+coefficient output and the capture port's enable and ready registers are on
+``clk`` itself.
+
+The one-lane slice's clock tree hangs each macro's clock buffer on a leaf of
+the gate's branch, since the macros sit behind the gate with their registers.
+The top's capture branch starts at the core gate's output at one lane, so the
+capture pin registers stay behind it. Its delay chain then runs from the gate
+to the south edge and arrives too late (run 19), so the one-lane top needs a
+clock gate for the capture registers beside the clock pin.
 
 Per-stage budget
 ^^^^^^^^^^^^^^^^

@@ -47,10 +47,17 @@ run    level       stage reached           WNS (ps)   TNS (ns)    hold (ps)  ove
 18     top         synthesis, one lane     -38.6      -2.44       --          --        --     6,202
 18     slice       one lane, global route  -186.2     -339.6      -2.9        --        --     15,794
 18     slice       one lane, routed        -244.3     -306.4      -3.7        --        0      15,794
+19     slice       one lane, global route  -55.6      -67.3       +2.0        0         --     15,146
+19     slice       one lane, routed ECO    -3.2       -0.08       +5.6        --        0      15,334
+19     slice       one lane, timing group  -0.4       -0.0006     met         --        --     --
+19     top         one lane, routed check  -95.0      -0.89       -11.9       --        --     10,021
+19     top         one lane, gated branch  -283.8     -33.1       -44.9       --        --     10,680
+19     top         hold delay cells        -9.1       -0.06       +4.9        --        --     9,927
 =====  ==========  ======================  =========  ==========  =========  ========  =====  ===========
 
 Records: ``run01_trial_synthesis.rst``, ``run02_slice_placement.rst``,
 ``run03_slice_route.rst``, ``run04_top_placement.rst``, ``run05_function_checks.rst``, ``run06_slice_eco_and_signoff.rst``, ``run07_slice_freeze.rst``, ``run08_slice_signoff.rst``, ``run09_top_route.rst``, ``run10_mutant_survivors.rst``, ``run11_top_hold_eco.rst``, ``run12_reset_and_flop_sizing.rst``,
 ``run13_hold_buffer_thresholds.rst``, ``run14_capture_clock_branch.rst``,
 ``run15_twelve_um_channel.rst``, ``run16_slice_area_recovery.rst``,
-``run17_joint_inputs_and_top_signoff.rst``, ``run18_one_lane.rst``.
+``run17_joint_inputs_and_top_signoff.rst``, ``run18_one_lane.rst``,
+``run19_one_lane_layout.rst``.

@@ -1,0 +1,148 @@
+Run 19: the one-lane slice laid out, the one-lane top tried, and delay cells for the top's hold
+===============================================================================================
+
+Run 18 left the one-lane slice 244 ps short because the flow's clock tree
+hung the macros on the ungated part of the tree. This run corrects that,
+takes the one-lane slice through the routed ECO to within 0.4 ps of
+sign-off's setup bar, tries the one-lane top twice, and tries the kit's hold
+delay cells on the two-lane top. ``LANES`` stays 2, and the two-lane layouts
+are unchanged: a build of the merged commit gave the SHA-256 sums of run 17
+for both levels' ``synth.v``, ``final.def``, ``final.gds`` and ``final.v``
+and the slice's views.
+
+One-lane slice
+--------------
+
+The clock tree stage takes the macros' clock pins off their nets before the
+tree is built and hangs each on a buffer beside a leaf afterwards. It chose
+among the leaves that lead back to the clock port through buffers alone,
+which at one lane is a single leaf outside the core gate, so the macros were
+clocked some 390 ps after their registers and outside the gate. Each pin now
+remembers the clock it came from, and its buffer hangs on a leaf below that
+clock: the port at two lanes, the core gate's output at one (79 leaves)::
+
+    ungated leaf nets: 1
+    leaf nets below g_half_rate.u_core_gate.u_icg/GCLK: 79
+    macro clock buffers: 14
+
+At one lane the inverse transform's product registers sit on a clock gate of
+their own whose branch reaches them about 55 ps before the twiddle registers
+that launch into them (292 against 348 ps at SS). The routed ECO now lowers
+each leaf buffer whose flops all miss setup by less than 5 ps and launch with
+more than 40 ps to BUFx2 (169 leaves), ahead of its sizing and repair. Area
+recovery is left out at one lane, because the slice already sits in its
+utilization window. These settings apply at one lane only.
+
+=========================  ===========  ===========  ===========  ==========
+stage (layout's reading)   run 18       this run     two lanes    note
+=========================  ===========  ===========  ===========  ==========
+global route, setup        -186.2       -55.6        -25.1        ps, SS
+routed, setup              -244.3       -59.4        -25.4        extracted
+routed ECO, setup          --           -3.2         +0.9         extracted
+routed ECO, hold           --           +5.6         +7.7         ps, FF
+cells                      117,417      114,653      113,259
+hold buffers               16,327       14,448       8,202
+utilization                60.4%        58.57%       58.96%       own check
+=========================  ===========  ===========  ===========  ==========
+
+The layout's own check reads -3.2 ps with the inputs of a gate that carry
+one signal timed together, and -0.3 ps timed one at a time on the sign-off
+extraction (``make LANES=1 joint-inputs-slice``). The sign-off command's
+timing group, run on this database with the RTL still at two lanes, passed
+every item but two endpoints::
+
+    FAIL  slack        52 of 54 items passed, 747 s
+      fail setup/func/SS: -0.000415 ns (at least 0), u_inverse_transform.g_rom[0].u_twiddle.wi[3]$_DFF_P_/QN
+        to u_inverse_transform.u_product.q[184]$_DFF_P_/D; 2 of 29966 endpoints miss, by 0.000552 ns in all
+    PASS  corners      14 of 14 items passed, 747 s
+
+A trial with a 10 ps setup margin in the ECO and a 10 ps capture bar for
+the late leaves read -3.4 ps and -1.0 ps one input at a time, worse, and was
+not kept. The remaining cause is the product gate's early branch, which only
+the tree itself can correct. The one-lane slice also holds 76% more hold
+buffers than the two-lane slice, a cause that was not traced.
+
+The slice bench now runs at both settings (``make ci-lanes1`` runs its four
+runs at one lane). It counts its schedule in core cycles, drives each input
+for a whole core cycle, checks the outputs in the first cycle of each core
+cycle, and fails when an output changes inside a core cycle. With the bench's
+core phase shifted by one ``clk`` cycle, ``slice_s0`` failed 6 times on that
+check, and only on it. The specification now says that at one lane the
+merge's latency stays 8 cycles of ``clk`` (3 core cycles, not 7). The bench
+does not check that the slice ignores its inputs in the first cycle of a
+core cycle, because it holds them for both.
+
+One-lane top
+------------
+
+The first trial took the top through the flow with the one-lane slice of
+this run before its late leaves. The routed check read -95.0 ps of setup at
+SS and -11.9 ps of hold at FF (300 capture inputs). Its misses:
+
+================================================  ========  =====================================
+path                                              ps, SS    cause
+================================================  ========  =====================================
+``u_slice_2/spec_data`` to ``u_merge.link_data``  -95.0     16 hold buffers (651 ps) on the path
+``coef_ready`` to ``u_coef_output.set_done``      -61.6     register clocked 91 ps before the port
+``u_slice_7/sts_busy`` to ``solving``             -55.9     slice clock-to-output 609 ps
+``tick`` to ``cap_ready``                         -50.7     a gate between registers and the port
+``u_slice_7`` to ``read_data``                    -36.5     slice clock-to-output
+``u_block_control.cap_frame`` to slices 0 and 4   -36.2     long wire
+``u_tap_sum`` columns                             -32.0     top logic
+================================================  ========  =====================================
+
+The slice's views grow with the core gate: ``spec_data`` leaves 450 ps after
+the clock pin at SS against 394 ps at two lanes, and 250 against 212 ps at
+FF. ``cap_ready`` now leaves from a register at one lane that takes the
+value that ``ready && pin_enable && tick`` will have in the next cycle
+(commit ``6e5275e``), and all eleven top runs pass at both settings. With
+``!tick`` inverted in that register the ``workload`` run failed (312
+errors). Without its ``rst_n`` term the ``core_reset`` run passed, as it
+must, because ``ready`` is already low throughout a core reset, so the term
+is redundant.
+
+The trial also showed that the top's capture branch took the capture pin
+registers off the core gate, so they took every edge of ``clk``, which
+changes the function. The branch now starts where their clock came from.
+At one lane that is the gate's output, placed near the tree's root, and the
+branch then arrives 191 ps after the other registers on the placement's
+estimate (897.6 against 706.5 ps at SS), so the second trial read -283.8 ps
+after the setup ECO. The one-lane top needs a gate for the capture registers
+beside the clock pin, and work on the slices' output and status paths, before
+it can be signed off.
+
+Hold delay cells at the top
+---------------------------
+
+The routed top of run 16 holds 18,925 hold buffers. A trace on its final
+database found 8,826 chains, 3,681 of them ending on the scan inputs of the
+coefficient set store and about 2,500 on the inputs of its read multiplexer;
+at global route 12,841 buffers went to 1,139 endpoints led by the set store's
+``fetch_entry`` registers, which missed hold by 40.9 ps before repair. A
+trial let the hold repair after the tree and at global route use the kit's
+delay cells (HB1xp67 to HB4xp67), which the platform's cell list bars with
+the other fractional drives. It was not kept:
+
+============================  ============  ============
+figure                        run 16        delay cells
+============================  ============  ============
+cells after global route      80,488        78,491
+area after global route       10,336.7      9,924.7
+hold cells in the final DEF   18,925        16,694
+routed setup, own reading     -4.1 ps       -9.1 ps
+one input at a time           --            -1.6 ps
+routed hold at FF             +2.5 ps       +4.9 ps
+============================  ============  ============
+
+It saves 4% of the area but loses about 5 ps of setup on the routed top,
+which sign-off would read as a miss.
+
+Not run
+-------
+
+No whole sign-off ran in this run. The sign-off command's timing group ran
+once, on the one-lane slice. The one-lane slice's equivalence, scan shift and
+gate-level runs were not run, and the one-lane top was not routed clean.
+
+.. image:: pictures/run19_slice_lanes1_routed.png
+   :width: 300
