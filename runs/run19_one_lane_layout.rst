@@ -91,6 +91,17 @@ path                                              ps, SS    cause
 ``u_tap_sum`` columns                             -32.0     top logic
 ================================================  ========  =====================================
 
+The hold chains on the slices' output paths grow after the tree. On the
+placed top of the second trial, the path from ``u_slice_2/spec_data[11]`` to
+``u_merge.link_data[75]`` keeps 30.7 ps of hold at FF after the tree and
+-0.7 ps after global routing, because the merge register's clock moves from
+437.5 to 465.0 ps. That register hangs 15 buffers below the clock port,
+where the slice's clock pin hangs 7 below it, so every change in the clock
+wires moves the two apart. After global routing 97 hold misses end on the
+capture lanes, 97 on the coefficient set store's ``fetch_entry``, 87 on its
+slots and 35 on ``link_data``. In the first trial the chain on that path
+had grown to 16 buffers (651 ps at SS) by the end of the flow.
+
 The slice's views grow with the core gate: ``spec_data`` leaves 450 ps after
 the clock pin at SS against 394 ps at two lanes, and 250 against 212 ps at
 FF. ``cap_ready`` now leaves from a register at one lane that takes the
