@@ -58,8 +58,13 @@ every item but two endpoints::
 
 A trial with a 10 ps setup margin in the ECO and a 10 ps capture bar for
 the late leaves read -3.4 ps and -1.0 ps one input at a time, worse, and was
-not kept. The remaining cause is the product gate's early branch, which only
-the tree itself can correct. The one-lane slice also holds 76% more hold
+not kept. Neither was a second buffer ahead of the six lowered leaves that
+still missed after the repair (one of them held the two failing flops, with
+59 ps to launch and 90 ps of hold): the reading one input at a time stayed
+at -0.4 ps, now on other endpoints, the worst from ``tick`` to the transform's
+twiddle products. The remaining causes are the product gate's early branch,
+which only the tree itself can correct, and the fanout of ``tick`` to every
+shared multiplier's operand multiplexers. The one-lane slice also holds 76% more hold
 buffers than the two-lane slice, a cause that was not traced.
 
 The slice bench now runs at both settings (``make ci-lanes1`` runs its four
