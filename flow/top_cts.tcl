@@ -45,7 +45,7 @@ set capture_net [odb::dbNet_create $block clk_capture]
 $capture_net setSigType CLOCK
 set capture_registers {}
 # The branch starts where the registers' clock comes from: the clock port, or at one lane the
-# output of the core's clock gate, which they must stay behind.
+# output of their own clock gate, which they must stay behind.
 set capture_sources [dict create]
 set capture_cells [get_fanout -from [get_ports {cap_valid cap_data* cap_last}] -endpoints_only -only_cells]
 foreach inst $capture_cells {
@@ -73,10 +73,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
 
 # the branch: a root buffer on the clock port's net beside the pin, and a tree of its own
 set clock_net [[$block findBTerm clk] getNet]
-set branch_source $clock_net
-if {$capture_source ne "port"} {
-  set branch_source [[[$block findInst [lindex $capture_source 0]] findITerm [lindex $capture_source 1]] getNet]
-}
 set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2}]
 set pin_y [expr {[$clock_pin_box yMax] + [ord::microns_to_dbu 4.0]}]
@@ -91,8 +87,21 @@ proc capture_buffer {name master x y input output} {
 }
 set branch_net [odb::dbNet_create $block clk_capture_root]
 $branch_net setSigType CLOCK
-capture_buffer capture_clkbuf_root $clock_root_buffer $pin_x $pin_y $branch_net $capture_net
-set delay_head [capture_buffer capture_clkbuf_delay_0 BUFx4_ASAP7_75t_L $pin_x $pin_y $branch_source $branch_net]
+if {$capture_source eq "port"} {
+  capture_buffer capture_clkbuf_root $clock_root_buffer $pin_x $pin_y $branch_net $capture_net
+} else {
+  # the gate leaves the main tree and stands in the branch, beside the pin
+  set capture_gate [$block findInst [lindex $capture_source 0]]
+  set gate_output [[$capture_gate findITerm [lindex $capture_source 1]] getNet]
+  set gate_clock [$capture_gate findITerm CLK]
+  $gate_clock disconnect
+  $gate_clock connect $branch_net
+  $capture_gate setLocation $pin_x $pin_y
+  $capture_gate setPlacementStatus PLACED
+  capture_buffer capture_clkbuf_root $clock_root_buffer $pin_x $pin_y $gate_output $capture_net
+  puts "capture branch: [$capture_gate getName] moved beside the clock pin"
+}
+set delay_head [capture_buffer capture_clkbuf_delay_0 BUFx4_ASAP7_75t_L $pin_x $pin_y $clock_net $branch_net]
 detailed_placement
 clock_tree_synthesis -clk_nets clk_capture -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size
@@ -122,7 +131,7 @@ while {1} {
   $net setSigType CLOCK
   [$delay_head findITerm A] disconnect
   [$delay_head findITerm A] connect $net
-  set delay_head [capture_buffer capture_clkbuf_delay_$delay_count BUFx4_ASAP7_75t_L $pin_x $pin_y $branch_source $net]
+  set delay_head [capture_buffer capture_clkbuf_delay_$delay_count BUFx4_ASAP7_75t_L $pin_x $pin_y $clock_net $net]
   incr delay_count
 }
 

@@ -47,9 +47,21 @@ module kdpd_capture_port (
     pin_enable <= port_enable;
   end
 
+  // With one lane the pin registers take the core's edges through a gate of
+  // their own, which the layout places beside the clock pin.
+  logic pin_clk;
+
   if (kdpd_pkg::LANES == 1) begin : g_half_rate
     logic ready_pin;
     logic lanes_unused;
+
+    kdpd_clock_gate u_pin_gate (
+      .clk       (fast_clk),
+      .rst_n     (rst_n),
+      .enable    (tick),
+      .scan_en   (scan_en),
+      .gated_clk (pin_clk)
+    );
 
     always_ff @(posedge fast_clk) begin
       ready_pin <= rst_n && !tick && port_enable && ready;
@@ -59,9 +71,10 @@ module kdpd_capture_port (
     assign lanes_unused = pin_enable;
   end else begin : g_full_rate
     assign cap_ready = ready && pin_enable && tick;
+    assign pin_clk = clk;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pin_clk) begin
     pin_valid <= cap_valid;
     pin_ready <= cap_ready;
     pin_last <= cap_last;
