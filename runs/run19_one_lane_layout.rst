@@ -123,9 +123,18 @@ changes the function. The branch now starts where their clock came from.
 At one lane that is the gate's output, placed near the tree's root, and the
 branch then arrives 191 ps after the other registers on the placement's
 estimate (897.6 against 706.5 ps at SS), so the second trial read -283.8 ps
-after the setup ECO. The one-lane top needs a gate for the capture registers
-beside the clock pin, and work on the slices' output and status paths, before
-it can be signed off.
+after the setup ECO. For the third, the capture pin registers take the core's
+edges through a clock gate of their own at one lane, and the tree stage moves
+that gate beside the clock pin into the capture branch. The branch then sat
+81.6 ps before the mean of the other registers on the placement's estimate,
+as at two lanes, but global routing read -185.8 ps before repair and -251.3
+ps after it. The worst path now runs from a capture lane register, clocked
+106 ps after the mean, over a wire into ``u_slice_3/cap_data[59]`` with a
+761.8 ps slew; ``cap_frame`` into the slices missed by 143 ps, the capture
+port's alignment logic by 141 ps and ``tap_hold`` by 104 ps. The one-lane top
+needs work on these paths and on the slices' output and status paths before
+it can be signed off; the third trial went no further than global routing,
+where one gcell edge of the central channel held more wires than tracks.
 
 Hold delay cells at the top
 ---------------------------

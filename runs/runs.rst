@@ -52,6 +52,7 @@ run    level       stage reached           WNS (ps)   TNS (ns)    hold (ps)  ove
 19     slice       one lane, timing group  -0.4       -0.0006     met         --        --     --
 19     top         one lane, routed check  -95.0      -0.89       -11.9       --        --     10,021
 19     top         one lane, gated branch  -283.8     -33.1       -44.9       --        --     10,680
+19     top         one lane, pin gate      -251.3     -39.2       +2.0        1         --     10,017
 19     top         hold delay cells        -9.1       -0.06       +4.9        --        --     9,927
 =====  ==========  ======================  =========  ==========  =========  ========  =====  ===========
 
