@@ -52,10 +52,10 @@ coefficient output and the capture port's enable and ready registers are on
 
 The one-lane slice's clock tree hangs each macro's clock buffer on a leaf of
 the gate's branch, since the macros sit behind the gate with their registers.
-The top's capture branch starts at the core gate's output at one lane, so the
-capture pin registers stay behind it. Its delay chain then runs from the gate
-to the south edge and arrives too late (run 19), so the one-lane top needs a
-clock gate for the capture registers beside the clock pin.
+At one lane the capture pin registers take the core's edges through a clock
+gate of their own, and the top's tree stage moves that gate beside the clock
+pin into the capture branch, so the registers stay behind a gate and still
+sample about 80 ps before the mean (run 19).
 
 Per-stage budget
 ^^^^^^^^^^^^^^^^
