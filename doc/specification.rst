@@ -445,7 +445,9 @@ Three parts keep every edge of ``clk``:
   waits for a later slot (steps 0 and 64) waits one core cycle;
 * the coefficient output, so that a set is still sent without gaps;
 * the register that closes the capture port in reset, so that the port
-  closes in the same cycle at both settings.
+  closes in the same cycle at both settings, and the register that drives
+  ``cap_ready`` at one lane, which takes next cycle's value of ``ready``,
+  that enable and ``tick``.
 
 The top's core counts its core cycles from the release of its own reset and
 each slice from the release of its reset two cycles later, so all of them
