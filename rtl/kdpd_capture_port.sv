@@ -76,9 +76,13 @@ module kdpd_capture_port (
 
   always_ff @(posedge pin_clk) begin
     pin_valid <= cap_valid;
-    pin_ready <= cap_ready;
     pin_last <= cap_last;
     pin_data <= cap_data;
+  end
+
+  // cap_ready comes from a register, so its copy stays on the core's tree
+  always_ff @(posedge clk) begin
+    pin_ready <= cap_ready;
   end
 
   // alignment
