@@ -132,9 +132,34 @@ ps after it. The worst path now runs from a capture lane register, clocked
 106 ps after the mean, over a wire into ``u_slice_3/cap_data[59]`` with a
 761.8 ps slew; ``cap_frame`` into the slices missed by 143 ps, the capture
 port's alignment logic by 141 ps and ``tap_hold`` by 104 ps. The one-lane top
-needs work on these paths and on the slices' output and status paths before
-it can be signed off; the third trial went no further than global routing,
-where one gcell edge of the central channel held more wires than tracks.
+needs work on these paths; the third trial went no further than global
+routing, where one gcell edge of the central channel held more wires than
+tracks.
+
+In the third trial ``pin_ready``, which copies the ``cap_ready`` register
+and is no pin register, hung on the capture pin gate and was clocked at
+342.5 ps, some 320 ps before the core registers, so hold repair padded its
+whole cone (a path into ``beat_index[0]`` carried 17 hold buffers). It now
+stays on the core's gate (commit ``bf6db57``). The fourth trial then ran the
+whole flow:
+
+=====================  ==========  ==========  ========  ========  ========
+stage                  setup (ps)  TNS (ns)    hold      cells     hold
+                                               (ps)                buffers
+=====================  ==========  ==========  ========  ========  ========
+global route           -134.6      -36.2       +1.6      75,450    --
+routed check, final    -22.0       -0.75       -4.9      75,473    14,177
+two lanes, final       -4.1        -0.04       +2.5      80,497    18,925
+=====================  ==========  ==========  ========  ========  ========
+
+The routed top has no router violation. Its setup misses are ``cap_frame``
+into slices 0, 4, 3 and 7 (-22.0 ps), the merge's late and output registers
+(-21.9 ps) and the tap sum (-17.4 ps), 104 endpoints in all, and its hold
+misses are 298 capture inputs at FF by up to 4.9 ps. The slices' clock pins
+lead the top's registers by 336.0 ps at SS on the final database. The slice's
+``cap_frame`` setup arc is 133 ps at SS against 117 ps at two lanes, and the
+capture branch now holds a clock gate, whose delay scales differently from
+SS to FF than the buffers'. Sign-off was not run on this top.
 
 Hold delay cells at the top
 ---------------------------

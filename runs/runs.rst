@@ -50,9 +50,10 @@ run    level       stage reached           WNS (ps)   TNS (ns)    hold (ps)  ove
 19     slice       one lane, global route  -55.6      -67.3       +2.0        0         --     15,146
 19     slice       one lane, routed ECO    -3.2       -0.08       +5.6        --        0      15,334
 19     slice       one lane, timing group  -0.4       -0.0006     met         --        --     --
-19     top         one lane, routed check  -95.0      -0.89       -11.9       --        --     10,021
+19     top         one lane, 1st routed    -95.0      -0.89       -11.9       --        --     10,021
 19     top         one lane, gated branch  -283.8     -33.1       -44.9       --        --     10,680
 19     top         one lane, pin gate      -251.3     -39.2       +2.0        1         --     10,017
+19     top         one lane, 4th routed    -22.0      -0.75       -4.9        1         0      9,965
 19     top         hold delay cells        -9.1       -0.06       +4.9        --        --     9,927
 =====  ==========  ======================  =========  ==========  =========  ========  =====  ===========
 
