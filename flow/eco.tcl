@@ -63,10 +63,11 @@ write_summary 10_eco "early leaves"
 # late leaves
 # At one lane the products hang on a clock gate whose branch reaches them about 55 ps before the
 # twiddle registers that launch into them, and a few other leaves miss by a little too. A leaf
-# whose flops all miss setup by a little and launch with ample slack gets a smaller buffer,
-# which clocks them later.
+# whose flops all miss setup by a little and launch with ample slack gets a delay buffer ahead of
+# its own. Lowering the leaf buffer itself served timing as well but broke the clock slew limit
+# at TT on 1,532 flops.
 if {$eco_late_registers ne ""} {
-  set late_master BUFx2_ASAP7_75t_L
+  set late_master BUFx2_ASAP7_75t_R
   set late_launch_floor 40.0
   set late_capture_floor 5.0
   set late_nets [dict create]
@@ -77,7 +78,7 @@ if {$eco_late_registers ne ""} {
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     dict lappend late_nets [[$clock_pin getNet] getName] [$inst getName]
   }
-  set late_leaves {}
+  set late_count 0
   dict for {net_name names} $late_nets {
     set driver NULL
     set others 0
@@ -96,14 +97,21 @@ if {$eco_late_registers ne ""} {
       set capture [expr {min($capture, [get_property [get_pins $name/D] slack_max])}]
       set launch [expr {min($launch, [get_property [get_pins $name/QN] slack_max])}]
     }
-    if {$capture < $late_capture_floor && $launch > $late_launch_floor} {
-      lappend late_leaves [$driver getName]
-    }
+    if {$capture >= $late_capture_floor || $launch <= $late_launch_floor} continue
+    set input [$driver findITerm A]
+    set parent [$input getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $late_master] "clkbuf_late_$late_count"]
+    set net [odb::dbNet_create $block "clknet_late_$late_count"]
+    $net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    incr late_count
   }
-  foreach name $late_leaves {
-    replace_cell [get_cells $name] $late_master
-  }
-  puts "eco: [llength $late_leaves] leaf clock buffers lowered to $late_master"
+  puts "eco: $late_count leaf clock buffers delayed by a $late_master ahead"
   write_summary 10_eco "late leaves"
 }
 
