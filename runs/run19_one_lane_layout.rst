@@ -27,29 +27,37 @@ clock: the port at two lanes, the core gate's output at one (79 leaves)::
 
 At one lane the inverse transform's product registers sit on a clock gate of
 their own whose branch reaches them about 55 ps before the twiddle registers
-that launch into them (292 against 348 ps at SS). The routed ECO now lowers
-each leaf buffer whose flops all miss setup by less than 5 ps and launch with
-more than 40 ps to BUFx2 (169 leaves), ahead of its sizing and repair. Area
-recovery is left out at one lane, because the slice already sits in its
-utilization window. These settings apply at one lane only.
+that launch into them (292 against 348 ps at SS). The routed ECO first
+lowered each leaf buffer whose flops all miss setup by less than 5 ps and
+launch with more than 40 ps to BUFx2 (169 leaves), ahead of its sizing and
+repair. The whole sign-off run below found that this broke the clock slew
+limit, so the ECO now puts a BUFx2 ahead of each such leaf buffer instead
+(commit ``ef13f97``). Area recovery is left out at one lane, because the
+slice already sits in its utilization window. These settings apply at one
+lane only.
 
-=========================  ===========  ===========  ===========  ==========
-stage (layout's reading)   run 18       this run     two lanes    note
-=========================  ===========  ===========  ===========  ==========
-global route, setup        -186.2       -55.6        -25.1        ps, SS
-routed, setup              -244.3       -59.4        -25.4        extracted
-routed ECO, setup          --           -3.2         +0.9         extracted
-routed ECO, hold           --           +5.6         +7.7         ps, FF
-cells                      117,417      114,653      113,259
-hold buffers               16,327       14,448       8,202
-utilization                60.4%        58.57%       58.96%       own check
-=========================  ===========  ===========  ===========  ==========
+=========================  ========  ========  ========  =========  ==========
+stage (layout's reading)   run 18    lowered   delayed   two lanes  note
+=========================  ========  ========  ========  =========  ==========
+global route, setup        -186.2    -55.6     -55.6     -25.1      ps, SS
+routed, setup              -244.3    -59.4     -59.4     -25.4      extracted
+routed ECO, setup          --        -3.2      -4.8      +0.9       extracted
+one input at a time        --        -0.3      -0.6      +1.2       ps, SS
+routed ECO, hold           --        +5.6      +4.3      +7.7       ps, FF
+cells                      117,417   114,653   114,847   113,259
+hold buffers               16,327    14,448    14,473    8,202
+utilization                60.4%     58.57%    58.73%    58.96%     own check
+=========================  ========  ========  ========  =========  ==========
 
-The layout's own check reads -3.2 ps with the inputs of a gate that carry
-one signal timed together, and -0.3 ps timed one at a time on the sign-off
-extraction (``make LANES=1 joint-inputs-slice``). The sign-off command's
-timing group, run on this database with the RTL still at two lanes, passed
-every item but two endpoints::
+The columns are the trial of run 18, the ECO that lowered the late leaves,
+the ECO that delays them with a buffer ahead, and the signed-off two-lane
+slice of run 16.
+
+With the lowered leaves the layout's own check read -3.2 ps with the inputs
+of a gate that carry one signal timed together, and -0.3 ps timed one at a
+time on the sign-off extraction (``make LANES=1 joint-inputs-slice``). The
+sign-off command's timing group, run on that database with the RTL still at
+two lanes, passed every item but two endpoints::
 
     FAIL  slack        52 of 54 items passed, 747 s
       fail setup/func/SS: -0.000415 ns (at least 0), u_inverse_transform.g_rom[0].u_twiddle.wi[3]$_DFF_P_/QN
@@ -64,8 +72,33 @@ still missed after the repair (one of them held the two failing flops, with
 at -0.4 ps, now on other endpoints, the worst from ``tick`` to the transform's
 twiddle products. The remaining causes are the product gate's early branch,
 which only the tree itself can correct, and the fanout of ``tick`` to every
-shared multiplier's operand multiplexers. The one-lane slice also holds 76% more hold
-buffers than the two-lane slice, a cause that was not traced.
+shared multiplier's operand multiplexers. The one-lane slice also holds 76%
+more hold buffers than the two-lane slice, a cause that was not traced.
+
+Sign-off of the one-lane slice
+------------------------------
+
+With ``LANES`` set to 1 by default on a branch of its own (commit
+``bfdf9df``, RTL package, make, bench script and slice settings), the whole
+sign-off run took the slice with the lowered leaves (38 minutes at 6 jobs)::
+
+    SIGNOFF FAIL kdpd_slice (not signed off): 26 passed; failed: slack, clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  clocks       12 of 15 items passed, 2268 s
+      fail slew/func/TT: 83.678 ps (at most 60), u_accumulator.g_group[0].field[76]$_DFF_P_/CLK; 1532 of 13846 pins over
+    FAIL  record       10 of 14 items passed, 0 s
+      fail power_mw: 54.506, recorded as 85.849 (within 1.72)
+    figures: synth_cells=85088 ... cell_area_um2=15213 ... power_mw=54.506 period_ns=0.74 setup_slack_ns=-0.000415 hold_slack_ns=0.006516
+
+The slack miss is the one above. The clock slew miss comes from the lowered
+leaf buffers, which drive up to 24 flops with BUFx2, and led to the buffer
+ahead of the leaf. The record's figures are the two-lane slice's, so they
+differ as they must. Bench, coverage, mutants, gate-level simulation,
+equivalence, the RTL match, structure, crossings, DRC, LVS, routing, power
+and IR drop passed. The mutant run kept a survivor that the two-lane runs do
+not have: bit 1 of ``ii_low_first``, the first-cycle product of the
+transform's first twiddle stage, stuck at 0 (survivor 1). It needs a better
+test before one lane can be signed off; the other six survivors are the
+ones that run 10 answered.
 
 The slice bench now runs at both settings (``make ci-lanes1`` runs its four
 runs at one lane). It counts its schedule in core cycles, drives each input

@@ -50,6 +50,8 @@ run    level       stage reached           WNS (ps)   TNS (ns)    hold (ps)  ove
 19     slice       one lane, global route  -55.6      -67.3       +2.0        0         --     15,146
 19     slice       one lane, routed ECO    -3.2       -0.08       +5.6        --        0      15,334
 19     slice       one lane, timing group  -0.4       -0.0006     met         --        --     --
+19     slice       one lane, sign-off      -0.4       -0.0006     +6.5        --        0      15,213
+19     slice       one lane, delayed ECO   -4.8       -0.12       +4.3        --        0      15,368
 19     top         one lane, 1st routed    -95.0      -0.89       -11.9       --        --     10,021
 19     top         one lane, gated branch  -283.8     -33.1       -44.9       --        --     10,680
 19     top         one lane, pin gate      -251.3     -39.2       +2.0        1         --     10,017
