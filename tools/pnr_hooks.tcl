@@ -4,3 +4,9 @@
 proc mend_route_markers {} {
   return [finish_route]
 }
+
+# let setup repair spend more area on timing than its default price, and close the ends
+# within reach where some cannot meet
+proc favour_timing_in_repair {area_percent} {
+  set_opt_config -area_per_period $area_percent -close_reachable 1
+}
