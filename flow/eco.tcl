@@ -5,6 +5,13 @@ set ::clock_tree_built 1
 open_stage 9_route
 set block [ord::get_db_block]
 
+# At one lane the repair stopped a few tenths of a picosecond short of sign-off's bar, where
+# its price of area per period judged further steps too dear (run 19). There it may spend more.
+if {$eco_area_per_period ne ""} {
+  source $::env(FLOW_HOOKS)
+  favour_timing_in_repair $eco_area_per_period
+}
+
 # timing on the route stage's extraction
 foreach corner $corners {
   read_spef -corner $corner $build_dir/9_route.spef

@@ -106,9 +106,11 @@ set eco_setup_margin 5
 if {$lanes == 1} {
   set eco_late_registers {*}
   set area_cells 0
+  set eco_area_per_period 20
 } else {
   set eco_late_registers {}
   set area_cells 500
+  set eco_area_per_period {}
 }
 
 # finish

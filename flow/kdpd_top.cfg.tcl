@@ -69,6 +69,12 @@ set sizing_leakage_limit 20
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 24
+# At one lane the registers hang below a trunk of delay buffers that leads them by the slices'
+# own insertion delay at SS, as the builder leads them at two lanes (run 20).
+set lanes [expr {[info exists ::env(KDPD_LANES)] ? $::env(KDPD_LANES) : 2}]
+set register_trunk [expr {$lanes == 1}]
+set trunk_buffer BUFx4_ASAP7_75t_L
+set trunk_lead 300.0
 
 # repair margins in ps
 set setup_margin 10
@@ -81,6 +87,8 @@ set eco_hold_margin 5
 # The setup ECO and the hold buffers' threshold swap read the sign-off extraction, whose
 # timing agrees with sign-off's within a picosecond (run 13), so small margins serve there.
 set eco_setup_margin 5
+# at one lane the setup ECO delays the clock leaves of flops that miss by a little (run 20)
+set eco_late_leaves [expr {$lanes == 1}]
 set swap_hold_margin 3
 
 # routing

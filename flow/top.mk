@@ -50,7 +50,7 @@ $(eval $(call top_stage,9_route,top_route,8_grt.odb,flow/summary.tcl))
 $(eval $(call top_stage,10_mend,top_mend,9_route.odb,flow/summary.tcl tools/pnr_hooks.tcl))
 $(eval $(call top_stage,11_swap,top_swap,10_mend.odb 10_mend_rcx.spef,flow/summary.tcl flow/hold_swap.tcl))
 $(eval $(call top_stage,12_eco,top_eco,11_swap.odb,flow/summary.tcl tools/pnr_hooks.tcl flow/top_extract.tcl flow/extract.tcl))
-$(eval $(call top_stage,13_setup,top_setup_eco,12_eco.odb 12_eco_rcx.spef,flow/summary.tcl tools/pnr_hooks.tcl))
+$(eval $(call top_stage,13_setup,top_setup_eco,12_eco.odb 12_eco_rcx.spef,flow/summary.tcl flow/late_leaves.tcl tools/pnr_hooks.tcl))
 $(eval $(call top_stage,14_swap,top_swap_again,13_setup.odb 13_setup_rcx.spef,flow/summary.tcl flow/hold_swap.tcl flow/top_extract.tcl tools/pnr_hooks.tcl))
 $(eval $(call top_stage,final,top_finish,14_swap.odb,flow/summary.tcl flow/top_reports.tcl))
 

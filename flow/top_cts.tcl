@@ -30,6 +30,7 @@ foreach bterm [$block getBTerms] {
 puts "port nets kept: $kept_port_nets"
 
 set_wire_rc -clock -layer M5
+set master_db [ord::get_db]
 
 # The capture input registers get a branch of their own (the plan, port budgets). The capture
 # inputs may change from the mean clock arrival of the registers up to 480 ps after it, so the
@@ -69,14 +70,83 @@ set capture_source [lindex [dict keys $capture_sources] 0]
 
 # The slices' clock pins are sinks like the registers. Their views carry the slice's own tree
 # (max_clock_tree_path), so the builder reaches them that much earlier than the top's registers.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size
+if {!$register_trunk} {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size
+} else {
+  # The builder delays the registers for the slices' own tree with a chain of buffers in each
+  # branch of its H-tree, which the two ends of a path between registers do not share, so the
+  # derates charged about 50 ps of that chain to every such path in the one-lane top (run 20).
+  # Here the slices' pins leave the clock net while the registers' tree is built, and that
+  # tree then hangs below a trunk of delay buffers that all the registers share.
+  set slice_clock_net [odb::dbNet_create $block clk_slices]
+  $slice_clock_net setSigType CLOCK
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk]
+    $iterm disconnect
+    $iterm connect $slice_clock_net
+  }
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size
+
+  set port_net [[$block findBTerm clk] getNet]
+  set trunk_root {}
+  foreach iterm [$port_net getITerms] { lappend trunk_root [$iterm getInst] }
+  if {[llength $trunk_root] != 1} { error "register trunk: the clock port drives [llength $trunk_root] cells" }
+  set trunk_root [lindex $trunk_root 0]
+  set trunk_x [lindex [$trunk_root getLocation] 0]
+  set trunk_y [lindex [$trunk_root getLocation] 1]
+  puts "register trunk: the registers' tree starts at [$trunk_root getName]"
+
+  # the slices' pins get a tree of their own from a root buffer beside the clock pin
+  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set slice_root [odb::dbInst_create $block [$master_db findMaster $clock_root_buffer] clkbuf_slices_root]
+  $slice_root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMax] + [ord::microns_to_dbu 8.0]}]
+  $slice_root setPlacementStatus PLACED
+  [$slice_root findITerm A] connect $port_net
+  [$slice_root findITerm Y] connect $slice_clock_net
+  detailed_placement
+  clock_tree_synthesis -clk_nets clk_slices -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size
+
+  # delay buffers between the clock port and the registers' tree, until the registers lead
+  # the slices' pins by the slices' own insertion delay at SS on the placement's estimate
+  set slice_clock_pins [get_pins u_slice_*/clk]
+  set sample_pins {}
+  set index 0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} continue
+    if {[incr index] % 10 == 0} { lappend sample_pins $pin }
+  }
+  set trunk_count 0
+  set trunk_head $trunk_root
+  while {1} {
+    estimate_parasitics -placement
+    set registers [lindex [arrival_stats $sample_pins [lindex $corners 0]] 1]
+    set slices [lindex [arrival_stats $slice_clock_pins [lindex $corners 0]] 1]
+    puts [format "register trunk: %d delay buffers, registers %.1f, slices' pins %.1f, lead %.1f" \
+      $trunk_count $registers $slices [expr {$registers - $slices}]]
+    if {$registers - $slices >= $trunk_lead || $trunk_count >= 40} break
+    set net [odb::dbNet_create $block clk_trunk_$trunk_count]
+    $net setSigType CLOCK
+    set head_input [$trunk_head findITerm A]
+    $head_input disconnect
+    $head_input connect $net
+    set buffer [odb::dbInst_create $block [$master_db findMaster $trunk_buffer] clkbuf_trunk_$trunk_count]
+    $buffer setLocation $trunk_x $trunk_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    set trunk_head $buffer
+    incr trunk_count
+  }
+  detailed_placement
+}
 
 # the branch: a root buffer on the clock port's net beside the pin, and a tree of its own
 set clock_net [[$block findBTerm clk] getNet]
 set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2}]
 set pin_y [expr {[$clock_pin_box yMax] + [ord::microns_to_dbu 4.0]}]
-set master_db [ord::get_db]
 proc capture_buffer {name master x y input output} {
   set inst [odb::dbInst_create [ord::get_db_block] [$::master_db findMaster $master] $name]
   $inst setLocation $x $y

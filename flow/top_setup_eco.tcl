@@ -59,6 +59,16 @@ set_dont_touch $hold_buffers
 set port_registers [get_cells -quiet {u_capture.pin_*}]
 set_dont_touch $port_registers
 
+# At one lane a few merge and tap sum stages still missed by up to 23 ps, where their capture
+# branch of the tree came about 40 ps before the one that launches into them (run 20). A leaf
+# whose flops all miss by a little and launch with ample slack gets a delay buffer ahead.
+if {$eco_late_leaves} {
+  source $flow_dir/late_leaves.tcl
+  set late_count [delay_late_leaves BUFx2_ASAP7_75t_R $eco_setup_margin 40.0 {u_capture.pin_*}]
+  puts "eco: $late_count leaf clock buffers delayed by a buffer ahead"
+  write_summary 13_setup "late leaves"
+}
+
 # Sizes and thresholds only, as in the slice's ECO; the scan flops may be sized here (SDFHx1
 # to x4, same pins). The tap sum's registers launch into four loads with some 130 ps from
 # clock to output at SS.
