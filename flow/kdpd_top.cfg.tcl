@@ -69,8 +69,9 @@ set sizing_leakage_limit 20
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 24
-# At one lane the registers hang below a trunk of delay buffers that leads them by the slices'
-# own insertion delay at SS, as the builder leads them at two lanes (run 20).
+# At one lane the registers hang below a trunk of delay buffers until they come 300 ps after
+# the slices' pins at SS on the placement's estimate. A lead of the slices' own insertion delay
+# (about 390 ps at one lane) left the top's paths into the slices 100 ps short (run 20).
 set lanes [expr {[info exists ::env(KDPD_LANES)] ? $::env(KDPD_LANES) : 2}]
 set register_trunk [expr {$lanes == 1}]
 set trunk_buffer BUFx4_ASAP7_75t_L
