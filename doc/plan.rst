@@ -57,6 +57,14 @@ gate of their own, and the top's tree stage moves that gate beside the clock
 pin into the capture branch, so the registers stay behind a gate and still
 sample about 80 ps before the mean (run 19).
 
+At one lane the top's registers hang below a trunk of delay buffers that all
+of them share, and the slices' clock pins have a tree of their own from a
+buffer beside the clock pin. The trunk sets the registers about 300 ps after
+the slices' pins at SS, less than the slices' own insertion delay (about
+390 ps), because the one-lane slice's inputs need 133 ps of setup at the
+pin. Sharing the trunk raised the derates' reconvergence credit on the
+merge's paths from 18 to 52 ps (run 20).
+
 Per-stage budget
 ^^^^^^^^^^^^^^^^
 

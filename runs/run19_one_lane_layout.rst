@@ -96,9 +96,9 @@ differ as they must. Bench, coverage, mutants, gate-level simulation,
 equivalence, the RTL match, structure, crossings, DRC, LVS, routing, power
 and IR drop passed. The mutant run kept a survivor that the two-lane runs do
 not have: bit 1 of ``ii_low_first``, the first-cycle product of the
-transform's first twiddle stage, stuck at 0 (survivor 1). It needs a better
-test before one lane can be signed off; the other six survivors are the
-ones that run 10 answered.
+transform's first twiddle stage, stuck at 0 (survivor 1). It needed a better
+test before one lane can be signed off, which run 20 adds; the other six
+survivors are the ones that run 10 answered.
 
 The slice bench now runs at both settings (``make ci-lanes1`` runs its four
 runs at one lane). It counts its schedule in core cycles, drives each input

@@ -57,6 +57,12 @@ run    level       stage reached           WNS (ps)   TNS (ns)    hold (ps)  ove
 19     top         one lane, pin gate      -251.3     -39.2       +2.0        1         --     10,017
 19     top         one lane, 4th routed    -22.0      -0.75       -4.9        1         0      9,965
 19     top         hold delay cells        -9.1       -0.06       +4.9        --        --     9,927
+20     slice       one lane, higher price  -1.6       -0.008      +2.9        --        --     15,385
+20     slice       one lane, timing group  +2.0       0.0         +2.0        --        --     --
+20     top         one lane, builder       -75.9      -19.06      -2.7        --        --     10,570
+20     top         one lane, trunk 375     -108.6     -1.87       +2.2        --        --     9,914
+20     top         one lane, trunk 310     -22.9      -0.20       +1.7        --        --     9,640
+20     top         one lane, late leaves   -114.6     -6.90       -0.9        --        --     9,915
 =====  ==========  ======================  =========  ==========  =========  ========  =====  ===========
 
 Records: ``run01_trial_synthesis.rst``, ``run02_slice_placement.rst``,
@@ -64,4 +70,4 @@ Records: ``run01_trial_synthesis.rst``, ``run02_slice_placement.rst``,
 ``run13_hold_buffer_thresholds.rst``, ``run14_capture_clock_branch.rst``,
 ``run15_twelve_um_channel.rst``, ``run16_slice_area_recovery.rst``,
 ``run17_joint_inputs_and_top_signoff.rst``, ``run18_one_lane.rst``,
-``run19_one_lane_layout.rst``.
+``run19_one_lane_layout.rst``, ``run20_one_lane_trunk.rst``.
