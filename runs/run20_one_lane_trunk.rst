@@ -100,12 +100,14 @@ differ from those of the other three, and a setup ECO that delays clock
 leaves whose flops miss by a little and launch with 40 ps to spare (38
 leaves). Its worst paths are not the merge's. They start at ``coef_ready``
 and pass nine hold buffers that global routing's hold repair put in, yet
-the final database keeps 88 ps of hold on them at FF. At one lane the
-registers of the top's core hang behind the core clock gate. The flow's
-early stages repair hold with both corners loaded, and the layout's notes
-warn that a clock behind a divider then takes the slow latency at the fast
-corner. Whether the one-lane core gate does the same was not checked. The
-third column's remaining misses are in the merge's first rotation
+the final database keeps 88 ps of hold on them at FF. The flow's tree and
+global route stages repair hold with both corners loaded, where the port
+budgets' reference register is the one nearest the mean at both corners
+together. On that top's tree stage, a session with FF alone read the hold
+from ``coef_ready`` as +10.9 ps with the reference at 342.2 ps, and one with
+both corners -38.1 ps with the reference at 293.2 ps at FF, so those stages
+padded the port's inputs for a miss that sign-off, one corner at a time,
+does not see. The third column's remaining misses are in the merge's first rotation
 (-22.9 ps), ``cap_frame`` into slices 3 and 7 (-19.6 ps) and the tap sum's
 last stage (-15.3 ps), 26 endpoints.
 
