@@ -81,6 +81,9 @@ set trunk_lead 300.0
 set setup_margin 10
 set route_setup_margin 0
 set hold_margin 8
+# at one lane the tree and global route stages leave the capture and coefficient inputs' hold
+# to the routed stages at FF alone (run 20)
+set early_input_hold [expr {$lanes != 1}]
 # The hold ECO trims the chains that the swap before it left with slack; it reads the sign-off
 # extraction and keeps a little more than the swap after it, which takes back a buffer's
 # threshold where the new routing came short.

@@ -1,6 +1,6 @@
 # Delays each clock leaf whose flops all miss setup by less than capture_floor and launch with
-# more than launch_floor of slack, by a buffer ahead of the leaf buffer. Flops whose names match
-# skip, and leaves that drive anything but flops, are left alone. Returns how many were delayed.
+# more than launch_floor of slack, by a buffer ahead of the leaf buffer. Leaves that drive a flop
+# whose name matches one of the patterns in skip, or anything but flops, are left alone. Returns how many were delayed.
 proc delay_late_leaves {master capture_floor launch_floor skip} {
   set block [ord::get_db_block]
   set leaves [dict create]
@@ -18,8 +18,12 @@ proc delay_late_leaves {master capture_floor launch_floor skip} {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal]} {
         set driver $inst
-      } elseif {![string match SDF* [[$inst getMaster] getName]] || [string match $skip [$inst getName]]} {
+      } elseif {![string match SDF* [[$inst getMaster] getName]]} {
         incr others
+      } else {
+        foreach pattern $skip {
+          if {[string match $pattern [$inst getName]]} { incr others }
+        }
       }
     }
     if {$driver eq "NULL" || $others || ![string match BUF* [[$driver getMaster] getName]]} continue

@@ -21,7 +21,14 @@ write_summary 8_grt "before repair"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+# At one lane the reference register of the port budgets, chosen here for both corners at
+# once, sat 49 ps before the one that sign-off chooses at FF alone, so this repair padded the
+# capture and coefficient inputs for misses that sign-off does not see (run 20). There their
+# hold is left to the routed stages, which judge it at FF alone.
+set held_inputs [get_ports {cap_data* cap_valid cap_last coef_ready}]
+if {!$early_input_hold} { set_false_path -hold -from $held_inputs }
 repair_timing -hold -hold_margin $hold_margin
+if {!$early_input_hold} { unset_path_exceptions -hold -from $held_inputs }
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/8_grt_congestion_repaired.rpt

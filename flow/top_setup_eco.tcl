@@ -61,10 +61,12 @@ set_dont_touch $port_registers
 
 # At one lane a few merge and tap sum stages still missed by up to 23 ps, where their capture
 # branch of the tree came about 40 ps before the one that launches into them (run 20). A leaf
-# whose flops all miss by a little and launch with ample slack gets a delay buffer ahead.
+# whose flops all miss by a little and launch with ample slack gets a delay buffer ahead. The
+# port registers stay at their branch: a later coefficient register took hold buffers on its
+# coef_ready paths that cost them 57 ps of setup (run 20).
 if {$eco_late_leaves} {
   source $flow_dir/late_leaves.tcl
-  set late_count [delay_late_leaves BUFx2_ASAP7_75t_R $eco_setup_margin 40.0 {u_capture.pin_*}]
+  set late_count [delay_late_leaves BUFx2_ASAP7_75t_R $eco_setup_margin 40.0 {u_capture.* u_coef_output.*}]
   puts "eco: $late_count leaf clock buffers delayed by a buffer ahead"
   write_summary 13_setup "late leaves"
 }
