@@ -112,14 +112,37 @@ does not see. The third column's remaining misses are in the merge's first rotat
 last stage (-15.3 ps), 26 endpoints.
 
 The one-lane top's result thus changed from -22.9 to -114.6 ps with a small
-change of its slice, so it is not stable enough to sign off. Sign-off was
-not run on any one-lane top.
+change of its slice, so it is not stable enough to sign off.
+
+Two more changes followed, both at one lane only (commit ``ef592cd``). The
+tree and global route stages now leave the hold of the capture and
+coefficient inputs out of their repair, for the routed stages that judge it
+at FF alone, and the setup ECO's late leaves keep the port registers at
+their branch, since a later coefficient register had taken hold buffers on
+its ``coef_ready`` paths. The layout's own check, with both corners loaded,
+then read -51.2 ps (TNS -0.61 ns, 74 endpoints) and -0.9 ps of hold. The
+sign-off command's timing group, which reads one corner at a time, gave::
+
+    FAIL  slack        47 of 51 items passed, 1966 s
+      fail setup/func/SS: -0.03479 ns (at least 0), coef_ready to u_coef_output.coef_data[19]$_DFFE_PP_/D; 42 of 30733 endpoints miss, by 0.3052 ns in all
+      fail min_period/func/SS: -0.001571 ns (at least 0), u_slice_0/clk; 8 of 8 endpoints miss, by 0.01257 ns in all
+      fail setup/scan_capture/SS: -0.028009 ns (at least 0), u_block_control.cap_frame$_SDFF_PP0_/QN to u_slice_7/cap_frame; 12 of 30729 endpoints miss, by 0.1311 ns in all
+    figures: period_ns=0.74 setup_slack_ns=-0.03479 hold_slack_ns=0.001719
+
+Hold passes. The ``coef_ready`` inputs still need about 40 ps of hold buffers
+at FF on the routed top, which take their setup at SS below zero, and
+``cap_frame`` into slice 7 misses by 28.0 ps in ``scan_capture``. The
+slices' minimum period comes from their views, which the layout tool writes
+with a gate's inputs of one signal switching together. Its 1.6 ps matches
+the slice's own reading of -1.6 ps, where sign-off's timing of the slice
+itself read +2.0 ps.
 
 Not run
 -------
 
-No whole sign-off ran in this run. The one-lane slice's timing and clock
-groups ran on its databases; its equivalence, scan shift and gate-level runs
+No whole sign-off ran on a one-lane layout in this run. The one-lane slice's
+timing and clock groups and the one-lane top's timing group ran on their
+databases; its equivalence, scan shift and gate-level runs
 were not run again. The sign-off command's mutant draw was not repeated
 with the new stimulus.
 

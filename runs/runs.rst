@@ -63,6 +63,8 @@ run    level       stage reached           WNS (ps)   TNS (ns)    hold (ps)  ove
 20     top         one lane, trunk 375     -108.6     -1.87       +2.2        --        --     9,914
 20     top         one lane, trunk 310     -22.9      -0.20       +1.7        --        --     9,640
 20     top         one lane, late leaves   -114.6     -6.90       -0.9        --        --     9,915
+20     top         one lane, inputs at FF  -51.2      -0.61       -0.9        --        --     9,920
+20     top         one lane, timing group  -34.8      -0.31       +1.7        --        --     --
 =====  ==========  ======================  =========  ==========  =========  ========  =====  ===========
 
 Records: ``run01_trial_synthesis.rst``, ``run02_slice_placement.rst``,
