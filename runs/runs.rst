@@ -65,6 +65,8 @@ run    level       stage reached           WNS (ps)   TNS (ns)    hold (ps)  ove
 20     top         one lane, late leaves   -114.6     -6.90       -0.9        --        --     9,915
 20     top         one lane, inputs at FF  -51.2      -0.61       -0.9        --        --     9,920
 20     top         one lane, timing group  -34.8      -0.31       +1.7        --        --     --
+21     slice       sign-off                +1.3       0.0         +6.0        --        0      15,308
+21     top         sign-off                +4.2       0.0         +3.2        --        0      9,806
 =====  ==========  ======================  =========  ==========  =========  ========  =====  ===========
 
 Records: ``run01_trial_synthesis.rst``, ``run02_slice_placement.rst``,
@@ -72,4 +74,4 @@ Records: ``run01_trial_synthesis.rst``, ``run02_slice_placement.rst``,
 ``run13_hold_buffer_thresholds.rst``, ``run14_capture_clock_branch.rst``,
 ``run15_twelve_um_channel.rst``, ``run16_slice_area_recovery.rst``,
 ``run17_joint_inputs_and_top_signoff.rst``, ``run18_one_lane.rst``,
-``run19_one_lane_layout.rst``, ``run20_one_lane_trunk.rst``.
+``run19_one_lane_layout.rst``, ``run20_one_lane_trunk.rst``, ``run21_resignoff.rst``.
