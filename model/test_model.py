@@ -101,10 +101,9 @@ def test_delivery_matches_owners():
 
 
 def test_known_response_recovered():
-    # the error has two parts: the estimate itself (32 blocks, 8-bit ADC,
-    # block edges), about -40 dB, and the fixed point, mostly the term
-    # rounding rnd(P, 13), about -42 dB; measured over seeds 1 to 6 the
-    # total was -38 dB and at most 23.5 LSB
+    # the error is mostly the estimate itself (32 blocks, 8-bit ADC, block
+    # edges), about -40 dB; the fixed point adds about -55 dB against the
+    # float estimate with seed 1
     response = stimulus.known_response()
     truth = stimulus.without_nyquist(response)
     blocks = stimulus.stationary_blocks(1, 32, rms=45.0)
@@ -194,7 +193,7 @@ def test_full_scale():
                        for v in result.bins[c])
         for s in range(8):
             for own, mirror in result.pair_values(s):
-                assert max(abs(t) for t in block_terms(own, mirror, 0)) < 1 << 23
+                assert max(abs(t) for t in block_terms(own, mirror)) < 1 << 23
 
         result = Window([block], 0)
         assert sum(result.saturations) == 0

@@ -10,7 +10,6 @@ module kdpd_accumulator (
   input  logic          bin_acc,
   input  logic          bin_first,
   input  logic          bin_last,
-  input  logic [2:0]    bin_window_log2,
   input  logic [31:0]   bin_data,
   input  logic          solve_read,
   input  logic [5:0]    solve_addr,
@@ -40,7 +39,6 @@ module kdpd_accumulator (
   logic       block_acc;
   logic       block_first;
   logic       block_last;
-  logic [2:0] block_log2;
   logic       take;
 
   // slices 0 to 3 receive one cycle behind their bin_start
@@ -66,7 +64,6 @@ module kdpd_accumulator (
       block_acc <= bin_acc;
       block_first <= bin_first;
       block_last <= bin_last;
-      block_log2 <= bin_window_log2;
     end else if (running) begin
       next_position <= next_position + 9'd1;
     end
@@ -137,7 +134,6 @@ module kdpd_accumulator (
   logic [5:0] compute_pair;
   logic       compute_first;
   logic       compute_last;
-  logic [2:0] compute_log2;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -154,7 +150,6 @@ module kdpd_accumulator (
       compute_pair <= position[8:3];
       compute_first <= block_first;
       compute_last <= block_last;
-      compute_log2 <= block_log2;
     end else if (compute_active) begin
       compute_count <= compute_count + 3'd1;
     end
@@ -166,13 +161,11 @@ module kdpd_accumulator (
   logic [5:0] product_pair;
   logic       product_first;
   logic       product_last;
-  logic [2:0] product_log2;
   logic       term_valid;
   logic [2:0] term_count;
   logic [5:0] term_pair;
   logic       term_first;
   logic       term_last;
-  logic [2:0] term_log2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,12 +182,10 @@ module kdpd_accumulator (
     product_pair <= compute_pair;
     product_first <= compute_first;
     product_last <= compute_last;
-    product_log2 <= compute_log2;
     term_count <= product_count;
     term_pair <= product_pair;
     term_first <= product_first;
     term_last <= product_last;
-    term_log2 <= product_log2;
   end
 
   // products and rounding
@@ -211,7 +202,6 @@ module kdpd_accumulator (
     .count          (compute_count),
     .product_enable (product_valid),
     .term_enable    (term_valid),
-    .window_log2    (term_log2),
     .terms          (terms)
   );
 

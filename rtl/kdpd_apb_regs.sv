@@ -235,10 +235,12 @@ module kdpd_apb_regs
     end
   end
 
-  // core reset seen from the apb side, for the resend
+  // core reset seen from the apb side, for the resend. Not cleared by the apb
+  // reset: the core keeps running through it, and a read after presetn must
+  // wait for the resend of the reset register values.
   kdpd_sync_bit u_core_up_sync (
     .clk   (pclk),
-    .rst_n (apb_rst_n),
+    .rst_n (1'b1),
     .d     (core_rst_n),
     .q     (core_up)
   );
@@ -260,6 +262,7 @@ module kdpd_apb_regs
   logic [5:0] core_read_pair;
   logic [2:0] core_read_field;
   logic [2:0] core_read_slice;
+  logic       core_configured;
 
   kdpd_cdc_word #(
     .WIDTH (CONFIG_WIDTH),
@@ -272,7 +275,8 @@ module kdpd_apb_regs
     .source_busy       (config_busy),
     .destination_clk   (clk),
     .destination_rst_n (core_rst_n),
-    .destination_data  ({core_window_log2, core_read_slice, core_read_field, core_read_pair})
+    .destination_data  ({core_window_log2, core_read_slice, core_read_field, core_read_pair}),
+    .destination_loaded (core_configured)
   );
 
   assign core_read_index = {core_read_slice, 7'd0, core_read_field, core_read_pair};
@@ -314,7 +318,7 @@ module kdpd_apb_regs
     .source_data        (read_response),
     .source_error       (read_error),
     .destination_clk    (clk),
-    .destination_rst_n  (core_rst_n),
+    .destination_up     (core_rst_n && core_configured),
     .destination_select (core_select),
     .destination_data   (core_value)
   );

@@ -10,7 +10,7 @@ module kdpd_cdc_read #(
   output logic [WIDTH-1:0]  source_data,
   output logic              source_error,
   input  logic              destination_clk,
-  input  logic              destination_rst_n,
+  input  logic              destination_up,
   output logic [SELECT-1:0] destination_select,
   input  logic [WIDTH-1:0]  destination_data
 );
@@ -48,16 +48,17 @@ module kdpd_cdc_read #(
     .q     (request_seen)
   );
 
-  // no reset: a request that meets a destination reset is answered at once
-  // with an error, so the requester never waits on a domain in reset
+  // no reset: a request that meets a destination that is not up (in reset,
+  // or not yet configured after it) is answered at once with an error, so
+  // the requester never waits on it
   always_ff @(posedge destination_clk) begin
     acknowledge <= request_seen;
   end
 
   always_ff @(posedge destination_clk) begin
     if (request_seen != acknowledge) begin
-      response <= destination_rst_n ? destination_data : '0;
-      response_error <= ~destination_rst_n;
+      response <= destination_up ? destination_data : '0;
+      response_error <= ~destination_up;
     end
   end
 

@@ -9,7 +9,8 @@ module kdpd_cdc_word #(
   output logic             source_busy,
   input  logic             destination_clk,
   input  logic             destination_rst_n,
-  output logic [WIDTH-1:0] destination_data
+  output logic [WIDTH-1:0] destination_data,
+  output logic             destination_loaded
 );
 
   logic             request;
@@ -58,6 +59,14 @@ module kdpd_cdc_word #(
       destination_data <= RESET;
     else if (request_seen != acknowledge)
       destination_data <= held;
+  end
+
+  // set by the first word captured after a destination reset
+  always_ff @(posedge destination_clk) begin
+    if (!destination_rst_n)
+      destination_loaded <= 1'b0;
+    else if (request_seen != acknowledge)
+      destination_loaded <= 1'b1;
   end
 
   // acknowledge back to the sender

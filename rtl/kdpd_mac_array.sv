@@ -9,7 +9,6 @@ module kdpd_mac_array (
   input  logic [2:0]          count,
   input  logic                product_enable,
   input  logic                term_enable,
-  input  logic [2:0]          window_log2,
   output logic [5:0][24:0]    terms
 );
 
@@ -130,7 +129,6 @@ module kdpd_mac_array (
       .product_enable (product_enable),
       .product_clk    (product_clk),
       .term_clk       (term_clk),
-      .window_log2    (window_log2),
       .left0          (left0),
       .right0         (right0),
       .left1          (left1),

@@ -6,7 +6,6 @@ module kdpd_mac_unit (
   input  logic               product_enable,
   input  logic               product_clk,
   input  logic               term_clk,
-  input  logic [2:0]         window_log2,
   input  logic signed [15:0] left0,
   input  logic signed [15:0] right0,
   input  logic signed [15:0] left1,
@@ -136,22 +135,18 @@ module kdpd_mac_unit (
     imag_high3 <= imag_high3_next;
   end
 
-  // rnd(P, 8 + L)
-  logic [3:0]         shift;
-  logic signed [33:0] half;
+  // rnd(P, 8)
   logic signed [33:0] real_sum;
   logic signed [33:0] imag_sum;
   logic signed [24:0] real_rounded;
   logic signed [24:0] imag_rounded;
 
-  assign shift = 4'd8 + 4'(window_log2);
-  assign half = 34'sd1 <<< (shift - 4'd1);
   assign real_sum = (34'(real_high0) <<< 8) + (34'(real_high1) <<< 8)
-                  + 34'(real_low0) + 34'(real_low1) + half;
+                  + 34'(real_low0) + 34'(real_low1) + 34'sd128;
   assign imag_sum = (34'(imag_high2) <<< 8) + (34'(imag_high3) <<< 8)
-                  + 34'(imag_low2) + 34'(imag_low3) + half;
-  assign real_rounded = 25'(real_sum >>> shift);
-  assign imag_rounded = 25'(imag_sum >>> shift);
+                  + 34'(imag_low2) + 34'(imag_low3) + 34'sd128;
+  assign real_rounded = 25'(real_sum >>> 8);
+  assign imag_rounded = 25'(imag_sum >>> 8);
 
   always_ff @(posedge term_clk) begin
     term_real <= real_rounded;

@@ -90,7 +90,6 @@ module kdpd_slice (
   logic        received_acc;
   logic        received_first;
   logic        received_last;
-  logic [2:0]  received_log2;
   logic [31:0] received_data;
 
   always_ff @(posedge core_clk) begin
@@ -107,7 +106,6 @@ module kdpd_slice (
     received_acc <= bin_acc;
     received_first <= bin_first;
     received_last <= bin_last;
-    received_log2 <= bin_window_log2;
     received_data <= bin_data;
   end
 
@@ -129,7 +127,6 @@ module kdpd_slice (
     .bin_acc          (received_acc),
     .bin_first        (received_first),
     .bin_last         (received_last),
-    .bin_window_log2  (received_log2),
     .bin_data         (received_data),
     .solve_read       (acc_read),
     .solve_addr       (acc_addr),

@@ -20,3 +20,6 @@ lint_off -rule UNUSEDSIGNAL -file "*kdpd_top.sv" -match "Bits of signal are not 
 
 // the core read index keeps the READ_INDEX layout, whose bits 15:9 read zero
 lint_off -rule UNUSEDSIGNAL -file "*kdpd_top.sv" -match "Bits of signal are not used: 'read_index'[15:9]"
+
+// every accumulated term is rounded by 8 bits whatever the window length, so the frozen pins go unread
+lint_off -rule UNUSEDSIGNAL -file "*kdpd_slice.sv" -match "Signal is not used: 'bin_window_log2'"

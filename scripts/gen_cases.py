@@ -355,7 +355,7 @@ def write_rails_case(blocks):
         stream = rails_stream(pairs, slice_id)
         bins += bin_words(stream)
         for k, (own, mirror) in enumerate(decode_stream(stream, slice_id)):
-            terms = block_terms(own, mirror, window_log2)
+            terms = block_terms(own, mirror)
             fields[k], count = accumulate(fields[k], terms, index == 0)
             saturations += count
 

@@ -61,6 +61,11 @@ what = "unread_input"
 names = ["cfg_threshold*", "cfg_read_index[0]", "cfg_read_index[1]", "cfg_read_index[2]", "cfg_read_index[3]", "cfg_read_index[4]", "cfg_read_index[5]", "test_mode"]
 reason = "the base revision reads no threshold and no per-pair field, and test_mode only bypasses reset synchronizers, which the slice does not hold; the final revision reads the threshold and the pair index through the same pins"
 
+[[allow]]
+what = "unread_input"
+names = ["bin_window_log2[0]", "bin_window_log2[1]", "bin_window_log2[2]"]
+reason = "every accumulated term is rounded by 8 bits whatever the window length, so the slice reads no window length; the pins stay in the frozen port list"
+
 # the outline fixed at base RTL freeze (run 07), which the final revision keeps
 [[goal]]
 figure = "die_width_um"

@@ -17,9 +17,9 @@ def vectors(own, mirror):
     return z, w
 
 
-def block_terms(own, mirror, window_log2):
+def block_terms(own, mirror):
     z, w = vectors(own, mirror)
-    shift = 8 + window_log2
+    shift = 8
     terms = [rnd(product(z[i], z[i])[0], shift) for i in range(4)]
     for i, j in UPPER:
         p = product(z[i], z[j])

@@ -87,7 +87,7 @@ class Window:
         for index, block in enumerate(self.blocks):
             for s in range(SLICES):
                 for k, (own, mirror) in enumerate(block.pair_values(s)):
-                    terms = block_terms(own, mirror, window_log2)
+                    terms = block_terms(own, mirror)
                     fields, count = accumulate(self.accumulators[s][k], terms,
                                                index == 0)
                     self.accumulators[s][k] = fields
