@@ -230,16 +230,16 @@ module kdpd_slice_tb;
 
         n = 0;
         for (int i = 0; i < 4; i++)
-          terms[n++] = rnd(z_re[i] * z_re[i] + z_im[i] * z_im[i], 8 + case_log2);
+          terms[n++] = rnd(z_re[i] * z_re[i] + z_im[i] * z_im[i], 8);
         for (int i = 0; i < 4; i++)
           for (int j = i + 1; j < 4; j++) begin
-            terms[n++] = rnd(z_re[i] * z_re[j] + z_im[i] * z_im[j], 8 + case_log2);
-            terms[n++] = rnd(z_im[i] * z_re[j] - z_re[i] * z_im[j], 8 + case_log2);
+            terms[n++] = rnd(z_re[i] * z_re[j] + z_im[i] * z_im[j], 8);
+            terms[n++] = rnd(z_im[i] * z_re[j] - z_re[i] * z_im[j], 8);
           end
         for (int i = 0; i < 4; i++)
           for (int j = 0; j < 4; j++) begin
-            terms[n++] = rnd(w_re[i] * z_re[j] + w_im[i] * z_im[j], 8 + case_log2);
-            terms[n++] = rnd(w_im[i] * z_re[j] - w_re[i] * z_im[j], 8 + case_log2);
+            terms[n++] = rnd(w_re[i] * z_re[j] + w_im[i] * z_im[j], 8);
+            terms[n++] = rnd(w_im[i] * z_re[j] - w_re[i] * z_im[j], 8);
           end
 
         for (int f = 0; f < FIELDS; f++) begin
