@@ -40,8 +40,10 @@ read_sdc -read_dir /opt/signoff $sdc
 # SLVT cells priced at 30% over their RVT twins: at the default 4% the slice used a third SLVT
 set_layout_estimate -figures {leak_price 0.3}
 
-# the stages guide equivalence and leave the netlist as it is
-synthesize -stages $out_dir/stages
+# the stages guide equivalence and leave the netlist as it is. With the balanced goal alone the
+# slice of the fixed 8-bit accumulation rounding was aimed short of the clock (estimate -109 ps,
+# 5% SLVT, routed -53 ps); the speed goal also builds the balanced one and keeps the faster
+synthesize -goal speed -stages $out_dir/stages
 write_netlist $out_dir/synth.v
 report_results > $out_dir/synth_results.txt
 report_estimate > $out_dir/synth_estimate.txt
