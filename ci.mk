@@ -16,9 +16,11 @@ ci-function:
 	signoff run signoff/kdpd_slice.toml --only $(CI_CHECKS) --out $(CI_OUT)/kdpd_slice -j $(CI_SIGNOFF_JOBS)
 	signoff run signoff/kdpd_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/kdpd_top -j $(CI_SIGNOFF_JOBS)
 
-# the one-lane design is built and run by both benches
+# the one-lane design is built and run by both benches. window_length stays out of the sign-off
+# list in design.json, which allows twelve runs and 40 s for all of them, since its four windows
+# take about 130,000 cycles
 LANES1_RUNS := workload random_streams coef_stall core_reset apb_reset both_resets reset_sweep \
-  window_change malformed cases registers
+  window_change malformed cases registers window_length
 LANES1_SLICE_RUNS := slice_s0 slice_s3 slice_s5 tap_hold
 
 ci-lanes1:

@@ -170,6 +170,88 @@ module kdpd_top_tb;
     note($sformatf("case %s: WINDOW_LOG2 %0d, %0d blocks", name, case_log2, case_blocks));
   endtask
 
+  // made signal: uniform DAC codes through a known four-tap response, circular within each block
+  localparam int RESPONSE_TAPS = 4;
+  localparam int RESPONSE_SCALE = 1000;
+  localparam int unsigned SIGNAL_SEED = 32'h1D87_2B41;
+
+  // response in thousandths, tap, output (wI_X, wQ_X, wI_Y, wQ_Y), input (zI_X, zQ_X, zI_Y, zQ_Y)
+  int response [RESPONSE_TAPS][4][4] = '{
+    '{'{800, -60, 120, 40}, '{50, 800, -30, 110}, '{-100, 20, 800, 60}, '{30, -90, -50, 800}},
+    '{'{150, 40, -30, 20}, '{-20, 140, 10, -40}, '{30, -10, 160, 50}, '{10, 30, -60, 150}},
+    '{'{-60, 10, 20, -10}, '{20, -50, -10, 30}, '{-10, 20, -70, -20}, '{10, -30, 20, -60}},
+    '{'{20, -5, -5, 10}, '{10, 25, 5, -5}, '{5, 10, 15, 5}, '{-5, 5, 10, 20}}
+  };
+
+  bit signal_on = 1'b0;
+  int unsigned signal_state = SIGNAL_SEED;
+  int signal_limit = 60;
+  int signal_blocks = 0;
+  int slot_sequence [MAX_BLOCKS];
+  int slot_limit [MAX_BLOCKS];
+
+  function automatic int unsigned signal_random();
+    signal_state ^= signal_state << 13;
+    signal_state ^= signal_state >> 17;
+    signal_state ^= signal_state << 5;
+    return signal_state;
+  endfunction
+
+  function automatic int floor_divide(int value, int divisor);
+    int quotient;
+    quotient = value / divisor;
+    if (value % divisor != 0 && value < 0)
+      quotient--;
+    return quotient;
+  endfunction
+
+  // the next block of the signal into a slot of the case memory, DAC codes drawn in sample order
+  function automatic void make_block(int slot);
+    int dac [1024][4];
+    int span;
+    int sum;
+    int value;
+    int t;
+    logic [511:0] beat;
+    span = 2 * signal_limit + 1;
+    for (int sample = 0; sample < 1024; sample++)
+      for (int v = 0; v < 4; v++)
+        dac[sample][v] = int'(signal_random() % span) - signal_limit;
+    for (int m = 0; m < BLOCK_BEATS; m++) begin
+      for (int lane = 0; lane < SLICES; lane++) begin
+        t = 8 * m + lane;
+        for (int v = 0; v < 4; v++)
+          beat[64 * lane + 8 * v +: 8] = 8'(dac[t][v]);
+        for (int o = 0; o < 4; o++) begin
+          sum = 0;
+          for (int k = 0; k < RESPONSE_TAPS; k++)
+            for (int i = 0; i < 4; i++)
+              sum += response[k][o][i] * dac[(t - k + 1024) % 1024][i];
+          value = floor_divide(sum + RESPONSE_SCALE / 2, RESPONSE_SCALE);
+          if (value < -128 || value > 127)
+            fail($sformatf("made monitor code %0d out of range", value));
+          beat[64 * lane + 32 + 8 * o +: 8] = 8'(value);
+        end
+      end
+      block_mem[slot * BLOCK_BEATS + m] = beat;
+    end
+    slot_sequence[slot] = signal_blocks;
+    slot_limit[slot] = signal_limit;
+    signal_blocks++;
+  endfunction
+
+  // bin 512 is not estimated, so its share of the response is taken out of the true taps
+  function automatic real true_tap(int n, int row, int column);
+    real nyquist;
+    real value;
+    nyquist = 0.0;
+    for (int k = 0; k < RESPONSE_TAPS; k++)
+      nyquist += (k % 2 == 0 ? 1.0 : -1.0) * real'(response[k][row][column]);
+    value = n < RESPONSE_TAPS ? real'(response[n][row][column]) : 0.0;
+    value -= (n % 2 == 0 ? 1.0 : -1.0) * nyquist / 1024.0;
+    return value / RESPONSE_SCALE;
+  endfunction
+
   // clocks
   always #(clk_period_ns / 2.0) clk = ~clk;
   always #2.0 pclk = ~pclk;
@@ -375,6 +457,8 @@ module kdpd_top_tb;
   bit track_whole = 1'b0;
   int block_source[$];
   longint block_cycle[$];
+  int block_sequence[$];
+  int block_limit[$];
   int malformed_seen = 0;
   bit rate_check = 1'b0;
   int rate_skip = 0;
@@ -385,6 +469,8 @@ module kdpd_top_tb;
     track_beat = 0;
     block_source.delete();
     block_cycle.delete();
+    block_sequence.delete();
+    block_limit.delete();
     malformed_seen = 0;
   endfunction
 
@@ -404,6 +490,8 @@ module kdpd_top_tb;
     end
     block_source.push_back(source_id);
     block_cycle.push_back(cycle);
+    block_sequence.push_back(signal_on && source_id >= 0 ? slot_sequence[source_id] : -1);
+    block_limit.push_back(signal_on && source_id >= 0 ? slot_limit[source_id] : 0);
   endfunction
 
   function automatic void track(bit last, int id, int beat);
@@ -452,6 +540,8 @@ module kdpd_top_tb;
         kind = ITEM_BLOCK;
         argument = next_source_block;
         next_source_block = (next_source_block + 1) % case_blocks;
+        if (signal_on)
+          make_block(argument);
       end
       current_kind = kind;
       current_id = -1;
@@ -538,6 +628,59 @@ module kdpd_top_tb;
   bit last_was_final = 1'b0;
   longint solve_cycles = -1;
 
+  // made-signal windows: worst tap error against the true response, by level and length
+  real measured_error[$];
+  int measured_limit[$];
+  int measured_log2[$];
+
+  function automatic real worst_tap_error();
+    real worst;
+    real error;
+    worst = 0.0;
+    for (int n = 0; n < TAPS; n++)
+      for (int r = 0; r < 4; r++)
+        for (int i = 0; i < 4; i++) begin
+          error = real'($signed(set_data[4 * n + r][16 * i +: 16])) / 4096.0 - true_tap(n, r, i);
+          if (error < 0.0)
+            error = -error;
+          if (error > worst)
+            worst = error;
+        end
+    return worst;
+  endfunction
+
+  function automatic void measure_set(int first, int log2);
+    int length;
+    int start;
+    int limit;
+    real worst;
+    if (log2 < 0) begin
+      fail($sformatf("set %0d: window from block %0d has no definite WINDOW_LOG2", sets_done, first));
+      return;
+    end
+    length = 1 << log2;
+    if (first + length > block_sequence.size()) begin
+      fail($sformatf("set %0d: window from block %0d ends past the %0d blocks accepted", sets_done, first,
+                     block_sequence.size()));
+      return;
+    end
+    start = block_sequence[first];
+    limit = block_limit[first];
+    for (int j = 0; j < length; j++)
+      if (start < 0 || block_sequence[first + j] != start + j || block_limit[first + j] != limit) begin
+        fail($sformatf("set %0d: window from block %0d is not %0d made blocks of one level", sets_done, first,
+                       length));
+        return;
+      end
+    worst = worst_tap_error();
+    sets_compared++;
+    measured_error.push_back(worst);
+    measured_limit.push_back(limit);
+    measured_log2.push_back(log2);
+    note($sformatf("set %0d: window from block %0d, made blocks %0d to %0d, codes within +-%0d, WINDOW_LOG2 %0d, worst tap error %0.6f",
+                   sets_done, first, start, start + length - 1, limit, log2, worst));
+  endfunction
+
   function automatic void finish_set();
     int first;
     int log2;
@@ -557,6 +700,10 @@ module kdpd_top_tb;
     epoch = pending_epoch.pop_front();
     if (epoch != core_epoch) begin
       fail("a filter set arrived for a window of an earlier core reset");
+      return;
+    end
+    if (signal_on) begin
+      measure_set(first, log2);
       return;
     end
 
@@ -1521,6 +1668,75 @@ module kdpd_top_tb;
     end
   endtask
 
+  // Worst tap error of a made-signal window. The bound and margin come from the model with every term
+  // added as rnd(P, 8): over eight signal seeds its worst error was 2.7 to 3.7 LSB of Q4.12 at 8 blocks and
+  // 1.0 to 1.4 LSB at 64 (codes within +-60), and 5.3 to 7.8 and 1.7 to 2.0 LSB (within +-34). A longer
+  // window never came out more than 0.46 LSB worse than a shorter one.
+  localparam real TAP_ERROR_BOUND = 0.003;
+  localparam real TAP_ERROR_MARGIN = 1.0 / 4096.0;
+  localparam int SHORT_LOG2 = 3;
+  localparam int LONG_LOG2 = 6;
+
+  int signal_limits[2] = '{60, 34};
+
+  function automatic real measured(int limit, int log2);
+    foreach (measured_error[i])
+      if (measured_limit[i] == limit && measured_log2[i] == log2)
+        return measured_error[i];
+    return -1.0;
+  endfunction
+
+  task automatic test_window_length();
+    real short_error;
+    real long_error;
+    set_steady(1'b1);
+    rate_check = 1'b1;
+    rate_skip = 3;
+    case_log2 = SHORT_LOG2;
+    case_blocks = MAX_BLOCKS;
+    signal_limit = signal_limits[0];
+    signal_on = 1'b1;
+    reset_both();
+    apb_write(REG_CTRL, SHORT_LOG2);
+    apb_write(REG_IRQ_ENABLE, 32'h7);
+    service_on = 1'b1;
+    next_source_block = 0;
+    push_item(ITEM_PARTIAL, MAX_BLOCKS - 1);
+    stream_on = 1'b1;
+    source_on = 1'b1;
+
+    // short then long window at each level. Each change is made at the previous window's WINDOW_DONE,
+    // 25 guard blocks before the next window samples WINDOW_LOG2, so no window straddles one.
+    foreach (signal_limits[level]) begin
+      wait_windows(2 * level + 1);
+      apb_write(REG_CTRL, LONG_LOG2);
+      wait_windows(2 * level + 2);
+      if (level + 1 < $size(signal_limits)) begin
+        signal_limit = signal_limits[level + 1];
+        apb_write(REG_CTRL, SHORT_LOG2);
+      end
+    end
+    wait_sets(2 * $size(signal_limits));
+
+    foreach (signal_limits[level]) begin
+      short_error = measured(signal_limits[level], SHORT_LOG2);
+      long_error = measured(signal_limits[level], LONG_LOG2);
+      $display("FIGURE tap_error_%0d_log2_%0d %0.6f", signal_limits[level], SHORT_LOG2, short_error);
+      $display("FIGURE tap_error_%0d_log2_%0d %0.6f", signal_limits[level], LONG_LOG2, long_error);
+      if (short_error < 0.0 || long_error < 0.0) begin
+        fail($sformatf("codes within +-%0d: windows of WINDOW_LOG2 %0d and %0d not both measured",
+                       signal_limits[level], SHORT_LOG2, LONG_LOG2));
+        continue;
+      end
+      if (short_error > TAP_ERROR_BOUND || long_error > TAP_ERROR_BOUND)
+        fail($sformatf("codes within +-%0d: worst tap error %0.6f (WINDOW_LOG2 %0d) and %0.6f (%0d), bound %0.6f",
+                       signal_limits[level], short_error, SHORT_LOG2, long_error, LONG_LOG2, TAP_ERROR_BOUND));
+      if (long_error > short_error + TAP_ERROR_MARGIN)
+        fail($sformatf("codes within +-%0d: WINDOW_LOG2 %0d gives worst tap error %0.6f, %0d gives %0.6f, margin %0.6f",
+                       signal_limits[level], LONG_LOG2, long_error, SHORT_LOG2, short_error, TAP_ERROR_MARGIN));
+    end
+  endtask
+
   // a W1C write against an event must leave the bit set or follow an irq pulse, never lose the event
   bit irq_seen = 1'b0;
   always @(posedge pclk)
@@ -1816,6 +2032,7 @@ module kdpd_top_tb;
       "malformed":      begin watchdog_cycles = 60000; required_sets = 2; end
       "cases":          begin watchdog_cycles = 50000; required_sets = 2; end
       "registers":      begin watchdog_cycles = 40000; required_sets = 0; required_trips = 1'b0; end
+      "window_length":  begin watchdog_cycles = 150000; required_sets = 4; end
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -1840,6 +2057,7 @@ module kdpd_top_tb;
       "malformed":      test_malformed();
       "cases":          test_cases();
       "registers":      test_registers();
+      "window_length":  test_window_length();
       default: ;
     endcase
     finish_run();
