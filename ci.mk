@@ -20,7 +20,7 @@ ci-function:
 # list in design.json, which allows twelve runs and 40 s for all of them, since its four windows
 # take about 130,000 cycles
 LANES1_RUNS := workload random_streams coef_stall core_reset apb_reset both_resets reset_sweep \
-  window_change malformed cases registers window_length
+  window_change malformed cases registers window_length read_after_reset
 LANES1_SLICE_RUNS := slice_s0 slice_s3 slice_s5 tap_hold
 
 ci-lanes1:

@@ -61,7 +61,8 @@
       "+test=window_change",
       "+test=malformed",
       "+test=cases",
-      "+test=registers"
+      "+test=registers",
+      "+test=read_after_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1988,6 +1988,109 @@ module kdpd_top_tb;
     expect_read(REG_MALFORMED_COUNT, 32'd82, "MALFORMED_COUNT after the sweep");
   endtask
 
+  task automatic select_slice(input int slice, input string what);
+    apb_write(REG_READ_INDEX, {13'h0, 3'(slice), 16'h0});
+    wait_cycles(LANE_SCALE * 60);
+    expect_read(REG_READ_DATA, slice_id_word(slice), what);
+  endtask
+
+  // a core reset that falls at the next negedge of clk and is released length cycles later. It starts
+  // one cycle later when the release would meet a rising edge of pclk, so that the edges after the
+  // release are counted without a race.
+  task automatic core_reset_clear_of_pclk(input int length);
+    longint release_ps;
+    @(negedge clk);
+    release_ps = longint'($realtime * 1000.0 + 0.5) + longint'(length * clk_period_ns * 1000.0 + 0.5);
+    if (release_ps % 4000 == 2000)
+      @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+    epoch_mark = steady_breaks;
+  endtask
+
+  // setup phase sampled at the rising edge of pclk offset + 1 after now
+  task automatic read_at_edge(input logic [11:0] address, input int offset, output logic [31:0] data,
+                              output bit error, output int waits, output bit aborted);
+    if (offset > 0) begin
+      repeat (offset) @(posedge pclk);
+      @(negedge pclk);
+    end
+    apb_transfer(1'b0, address, 32'h0, 4'h0, 1'b1, data, error, waits, aborted);
+  endtask
+
+  task automatic test_read_after_reset();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    int slice;
+    int served;
+    int refused;
+    reset_both();
+
+    // core reset of the minimum length: the selected slice's word, or an error while the index is resent
+    served = 0;
+    refused = 0;
+    for (int offset = 0; offset <= 5; offset++) begin
+      for (slice = 1; slice < SLICES; slice++) begin
+        select_slice(slice, $sformatf("READ_DATA of slice %0d before core reset", slice));
+        wait_cycles(random_range(0, 11));
+        core_reset_clear_of_pclk(8);
+        read_at_edge(REG_READ_DATA, offset, data, error, waits, aborted);
+        if (aborted || (error && data !== 32'h0) || (!error && data !== slice_id_word(slice)))
+          fail($sformatf("READ_DATA set up %0d pclk edges after core reset, slice %0d selected: %08h (pslverr %b)",
+                         offset, slice, data, error));
+        else if (error)
+          refused++;
+        else
+          served++;
+        expect_read(REG_READ_DATA, slice_id_word(slice), $sformatf("READ_DATA of slice %0d after core reset", slice));
+      end
+    end
+    note($sformatf("READ_DATA after core reset: %0d served, %0d ended with apb_pslverr", served, refused));
+
+    // APB reset: READ_INDEX is back at slice 0, and so is every read of READ_DATA
+    for (int offset = 0; offset <= 9; offset++) begin
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        slice = 1 + (offset + 3 * attempt) % (SLICES - 1);
+        select_slice(slice, $sformatf("READ_DATA of slice %0d before APB reset", slice));
+        wait_cycles(random_range(0, 5));
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (4 + attempt) @(negedge pclk);
+        presetn = 1'b1;
+        ctrl_changed(WINDOW_LOG2_RESET);
+        if (offset > 0)
+          repeat (offset) @(negedge pclk);
+        apb_transfer(1'b0, REG_READ_DATA, 32'h0, 4'h0, 1'b1, data, error, waits, aborted);
+        if (aborted || error || data !== slice_id_word(0))
+          fail($sformatf("READ_DATA set up %0d pclk edges after APB reset, slice %0d selected before: %08h (pslverr %b)",
+                         offset, slice, data, error));
+        expect_read(REG_READ_INDEX, 32'h0, $sformatf("READ_INDEX after APB reset, read at %0d", offset));
+      end
+    end
+
+    // reads that fall inside a longer core reset end with an error within the core read's wait
+    for (int offset = 0; offset <= 5; offset++) begin
+      slice = 1 + offset;
+      select_slice(slice, $sformatf("READ_DATA of slice %0d before a long core reset", slice));
+      fork
+        core_reset(160);
+        begin
+          repeat (5) @(negedge clk);
+          read_at_edge(offset % 2 == 0 ? REG_READ_DATA : REG_BLOCK_COUNT, offset, data, error, waits, aborted);
+          if (aborted || !error || data !== 32'h0)
+            fail($sformatf("read set up %0d pclk edges into a core reset: %08h (pslverr %b)", offset, data, error));
+          if (rst_n)
+            fail($sformatf("read set up %0d pclk edges into a core reset ended after it", offset));
+        end
+      join
+      wait_cycles(LANE_SCALE * 60);
+      expect_read(REG_READ_DATA, slice_id_word(slice), "READ_DATA after a long core reset");
+    end
+  endtask
+
   // run selection
   int watchdog_cycles = 60000;
   int required_sets = 0;
@@ -2033,6 +2136,7 @@ module kdpd_top_tb;
       "cases":          begin watchdog_cycles = 50000; required_sets = 2; end
       "registers":      begin watchdog_cycles = 40000; required_sets = 0; required_trips = 1'b0; end
       "window_length":  begin watchdog_cycles = 150000; required_sets = 4; end
+      "read_after_reset": begin watchdog_cycles = 40000; required_sets = 0; required_trips = 1'b0; end
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -2058,6 +2162,7 @@ module kdpd_top_tb;
       "cases":          test_cases();
       "registers":      test_registers();
       "window_length":  test_window_length();
+      "read_after_reset": test_read_after_reset();
       default: ;
     endcase
     finish_run();
