@@ -200,6 +200,80 @@ def test_full_scale():
         assert sum(result.saturations) == 0
 
 
+# the top bench's made signal: xorshift DAC codes, uniform within +-limit,
+# through a four-tap response in thousandths (tap, output, input) that is
+# circular within each block
+SIGNAL_SEED = 0x1D872B41
+RESPONSE = np.array([
+    [[800, -60, 120, 40], [50, 800, -30, 110], [-100, 20, 800, 60],
+     [30, -90, -50, 800]],
+    [[150, 40, -30, 20], [-20, 140, 10, -40], [30, -10, 160, 50],
+     [10, 30, -60, 150]],
+    [[-60, 10, 20, -10], [20, -50, -10, 30], [-10, 20, -70, -20],
+     [10, -30, 20, -60]],
+    [[20, -5, -5, 10], [10, 25, 5, -5], [5, 10, 15, 5], [-5, 5, 10, 20]]])
+
+
+def xorshift(state):
+    state ^= (state << 13) & 0xFFFFFFFF
+    state ^= state >> 17
+    state ^= (state << 5) & 0xFFFFFFFF
+    return state
+
+
+def made_blocks(count, limit, state=SIGNAL_SEED):
+    blocks = []
+    for _ in range(count):
+        draws = []
+        for _ in range(4096):
+            state = xorshift(state)
+            draws.append(state)
+        dac = np.array(draws, dtype=np.int64).reshape(1024, 4)
+        dac = dac % (2 * limit + 1) - limit
+        adc = sum(np.roll(dac, k, axis=0) @ RESPONSE[k].T
+                  for k in range(len(RESPONSE)))
+        adc = (adc + 500) // 1000
+        assert np.abs(adc).max() <= 127
+        rows = np.concatenate([dac, adc], axis=1)
+        blocks.append([tuple(int(v) for v in row) for row in rows])
+    return blocks
+
+
+def made_truth():
+    taps = np.zeros((32, 4, 4))
+    taps[:len(RESPONSE)] = RESPONSE / 1000
+    return stimulus.without_nyquist(taps)
+
+
+def test_longer_window_not_worse():
+    # Windows of 2**L blocks from the start of one signal, at two levels
+    # (about 35 and 20 codes rms). Bound and margin rest on the model over
+    # eight seeds: worst errors of 2.7 to 3.7 LSB at L = 3 and 1.0 to 1.7 at
+    # L = 7 within +-60, 5.3 to 7.8 and 1.1 to 1.7 LSB within +-34. A longer
+    # window came out at most 0.46 LSB worse than a shorter one (L = 6 to 7).
+    bound = 0.003
+    margin = LSB
+    truth = made_truth()
+    misses = []
+    for limit in (60, 34):
+        blocks = made_blocks(128, limit)
+        errors = {}
+        for log2 in range(3, 8):
+            result = Window(blocks[:1 << log2], log2)
+            estimate = np.array(result.matrices) * LSB
+            errors[log2] = np.abs(estimate - truth).max()
+        print(f"  within +-{limit}: worst tap error by WINDOW_LOG2 "
+              + ", ".join(f"{log2}: {e:.6f}" for log2, e in errors.items()))
+        for log2, error in errors.items():
+            if error > bound:
+                misses.append(f"+-{limit} L={log2}: {error:.6f} over {bound}")
+            for longer in range(log2 + 1, 8):
+                if errors[longer] > error + margin:
+                    misses.append(f"+-{limit} L={longer}: {errors[longer]:.6f}"
+                                  f" against {error:.6f} at L={log2}")
+    assert not misses, "; ".join(misses[:6])
+
+
 def test_window_beats():
     rng = np.random.default_rng(7)
     beats = window([random_block(rng, -40, 40)], 0)
