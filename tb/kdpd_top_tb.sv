@@ -1668,10 +1668,10 @@ module kdpd_top_tb;
     end
   endtask
 
-  // Worst tap error of a made-signal window. The bound and margin come from the model with every term
-  // added as rnd(P, 8): over eight signal seeds its worst error was 2.7 to 3.7 LSB of Q4.12 at 8 blocks and
-  // 1.0 to 1.4 LSB at 64 (codes within +-60), and 5.3 to 7.8 and 1.7 to 2.0 LSB (within +-34). A longer
-  // window never came out more than 0.46 LSB worse than a shorter one.
+  // Worst tap error of a made-signal window. The bound and margin come from the model over eight signal
+  // seeds: its worst error was 2.7 to 3.7 LSB of Q4.12 at 8 blocks and 1.0 to 1.4 LSB at 64 (codes within
+  // +-60), and 5.3 to 7.8 and 1.7 to 2.0 LSB (within +-34). A longer window of WINDOW_LOG2 3 to 7 never
+  // came out more than 0.46 LSB worse than a shorter one.
   localparam real TAP_ERROR_BOUND = 0.003;
   localparam real TAP_ERROR_MARGIN = 1.0 / 4096.0;
   localparam int SHORT_LOG2 = 3;
