@@ -25,7 +25,9 @@ name                      meaning
 ``rnd(x, n)``             ``(x + 2**(n-1)) >> n`` with an arithmetic shift
                           (round half up); ``rnd(x, 0) = x``
 ``satN(x)``               ``x`` limited to ``[-2**(N-1), 2**(N-1)-1]``
-``conj(z)``               ``(re, -im)``; ``-(-2**15)`` saturates to ``2**15-1``
+``conj(z)``               ``(re, -im)``. On 16-bit values ``-(-2**15)``
+                          saturates to ``2**15-1``, and on wider values it is
+                          exact.
 ``br7(i)``                the seven bits of ``i`` in reverse order
 ``W(N, e)``               twiddle ``e**(-j*2*pi*e/N)`` quantized as
                           ``wr = floor(16384*cos(t) + 0.5)``,
