@@ -226,7 +226,8 @@ for each pair, in the order ``k = 0..63``, reading each accumulator word once.
 ``R_wz`` sums.
 
 Normalization. ``m = max(a_00, a_11, a_22, a_33)``. If ``m <= 0`` the bin is
-empty and ``H = 0``. Otherwise ``n = 22 - floor(log2(m))`` (``0..22``), and::
+empty, ``H = 0``, and the bin adds no singular pivots. Otherwise
+``n = 22 - floor(log2(m))`` (``0..22``), and::
 
     A_ij = sat25(a_ij << n)        B_ij = sat28(b_ij << n)
 
