@@ -132,7 +132,9 @@ offset   name                 access  reset        fields
 0x018    ``MALFORMED_COUNT``  RO      core, 0      malformed blocks since core
                                                    reset
 0x01C    ``WINDOW_COUNT``     RO      core, 0      windows solved since core
-                                                   reset
+                                                   reset, each counted when its
+                                                   solve has written the last
+                                                   response
 0x020    ``FIRST_BLOCK``      RO      core, 0      number of the first block of
                                                    the last window started
 0x024    ``THRESHOLD``        RO      0            residual threshold; reads

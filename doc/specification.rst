@@ -419,7 +419,9 @@ Indexed read fields (``cfg_read_index[8:6]``), base revision:
 field  value
 =====  ===================================================================
 0      ``{16'h4B44, 8'(LANES), 5'd0, slice_id}``
-1      singular pivots in the last solve, over all pairs (count)
+1      singular pivots over all pairs (count), cleared when a solve starts
+       and counted during it, so it holds the last solve's total once
+       ``WINDOW_COUNT`` has counted that solve
 2      saturations in the last window: accumulator sums (count)
 3..7   zero in the base revision
 =====  ===================================================================
