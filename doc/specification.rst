@@ -336,8 +336,9 @@ sustained stream with ``coef_ready`` high, the solver's reads alone give a
 guard of ``G = 25`` blocks (``ACC_DONE + SOLVE_READ_CYCLES = 12,816`` cycles).
 That is the guard after the first window following a core reset, and after
 every window of ``WINDOW_LOG2 >= 3``. For shorter windows the next solve waits
-for the previous window's taps, so windows start ``TAPS_DONE`` apart, every
-31.9 blocks on average, and each later guard is ``31 - 2**WINDOW_LOG2`` or
+for the previous window's taps, so solves start ``TAPS_DONE + 8 = 16,353``
+cycles apart, since the top's tap pipeline adds 8 cycles, and windows start
+every 31.9 blocks on average. Each later guard is ``31 - 2**WINDOW_LOG2`` or
 ``32 - 2**WINDOW_LOG2`` blocks (30 or 31 at ``WINDOW_LOG2 = 0``). Holding
 ``coef_ready`` low only lengthens the guard. The capture port is never held
 for the solve or the coefficient port.
