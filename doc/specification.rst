@@ -311,7 +311,8 @@ Windows and guard blocks
 ------------------------
 
 A window is ``2**WINDOW_LOG2`` accumulated blocks, ``WINDOW_LOG2 = 0..7``
-(register ``CTRL``). The top decides once for every block whether it is
+(register ``CTRL``). Windows of fewer than four blocks leave ``R_zz``
+singular, so their filter sets do not estimate the response. The top decides once for every block whether it is
 accumulated, and sends that decision and the window's ``WINDOW_LOG2`` to all
 slices with the block (``bin_acc``, ``bin_first``, ``bin_last``,
 ``bin_window_log2`` at ``bin_start``), so all slices always use the same
