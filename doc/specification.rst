@@ -351,9 +351,14 @@ Frames and latencies
 --------------------
 
 The top's frame timer runs from the end of core reset with a period of 512
-cycles. At each frame start it pulses ``cap_frame`` to all slices, with
-``cap_go`` high when a complete block waits in a capture buffer
-(``cap_go_buf`` names it). A slice that sees ``cap_go`` in cycle ``F``:
+cycles. Its first frame start is the cycle that begins at the second rising
+edge of ``clk`` after the first one that samples ``rst_n`` high, at both
+settings of ``LANES``. A block is transformed from the first frame start that
+begins two or more cycles after the edge that accepts its last beat, if no
+earlier block is waiting. At each frame start the top pulses ``cap_frame`` to
+all slices, which see it three cycles later, with ``cap_go`` high when a
+complete block waits in a capture buffer (``cap_go_buf`` names it). A slice
+that sees ``cap_go`` in cycle ``F``:
 
 * reads capture word ``m`` of channel ``c`` in cycles ``F + 1 + 128c + m``;
 * writes the block's 512 twiddled values into the spectrum store's write
