@@ -110,10 +110,12 @@ Byte addresses, 32-bit registers. ``core`` registers live in the ``clk``
 domain and are read through a handshake, which holds ``apb_pready`` low for
 up to 12 cycles of ``pclk``. Writes to ``CTRL`` and ``READ_INDEX`` are sent to
 the core through a handshake. A write that arrives while the previous one is
-still in transfer waits with ``apb_pready`` low. Unmapped addresses read zero
+still in transfer waits with ``apb_pready`` low. An address with
+``apb_paddr[1:0]`` other than 0 is unmapped. Unmapped addresses read zero
 and end with ``apb_pslverr`` high; writes to them are ignored with
-``apb_pslverr`` high. Writes to read-only registers are ignored. ``pstrb``
-selects the bytes written.
+``apb_pslverr`` high. Writes to read-only registers are ignored without
+``apb_pslverr``. Bits outside the named fields read zero and ignore writes.
+``pstrb`` selects the bytes written.
 
 =======  ===================  ======  ===========  ============================
 offset   name                 access  reset        fields
