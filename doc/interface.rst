@@ -64,14 +64,19 @@ discarded whole, counted in ``MALFORMED_COUNT`` and flagged in
 * ``cap_last`` on beat ``b < 127``: the block ends there, and the next beat
   starts a new block.
 * no ``cap_last`` on beat 127: the top is no longer aligned, and discards
-  beats up to and including the next ``cap_last``.
+  beats up to and including the next ``cap_last``. The block is counted once,
+  at beat 127, and the beats discarded after it count nothing.
+  ``MALFORMED_COUNT`` and the ``MALFORMED`` event follow in the cycle after
+  beat 127 is accepted.
 
 A well-formed block is taken into the block flow and counted in
-``BLOCK_COUNT``. At most one block is transformed every 512 cycles, and the
-top holds two blocks, so a source that sends faster sees ``cap_ready`` fall.
-A source that offers a beat every cycle gets one block every 512 cycles.
-With ``LANES = 1`` these figures are 1,024 cycles, and ``cap_ready`` is high
-in every other cycle at most.
+``BLOCK_COUNT`` in the cycle after its last beat is accepted. At most one
+block is transformed every 512 cycles, and the top holds two blocks, so a
+source that sends faster sees ``cap_ready`` fall. After an idle time the two
+blocks let a source send two blocks back to back. A source that offers a beat
+every cycle gets one block every 512 cycles. With ``LANES = 1`` these figures
+are 1,024 cycles, ``cap_ready`` is high in every other cycle at most, and the
+counts follow two cycles after the beat.
 
 Coefficient stream
 ------------------
