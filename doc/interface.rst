@@ -84,7 +84,9 @@ Coefficient stream
 Each window ends with one filter set of 128 beats, beat ``4n + r`` holding
 row ``r`` of tap ``n`` (the specification gives the arithmetic). A beat moves
 in a cycle with ``coef_valid`` and ``coef_ready`` both high, and
-``coef_last`` marks beat 127. ``coef_valid`` does not fall within a set while
+``coef_last`` marks beat 127. Once ``coef_valid`` is high, ``coef_valid``,
+``coef_data`` and ``coef_last`` hold until the beat is taken, except after a
+core reset. ``coef_valid`` does not fall within a set while
 ``coef_ready`` is high, except after a core reset. ``coef_ready`` may stay low
 for any time. That lengthens the guard between windows and never holds the
 capture port.
