@@ -190,6 +190,10 @@ case                                              outcome
                                                    low), then both take effect in
                                                    order
 ``WINDOW_LOG2`` change inside a window             takes effect at the next window
+``CTRL`` word loaded as a window starts            the word and the first block
+                                                   race, so that window or the
+                                                   next takes the new
+                                                   ``WINDOW_LOG2``
 ``cap_last`` early or missing                      block discarded, see above
 ``coef_ready`` low past a window's end             guard lengthens; capture goes on
 core read during core reset                        ``apb_pslverr``, zero data
