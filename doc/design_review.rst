@@ -95,7 +95,8 @@ First round
      - medium
      - Both revisions measured routed; the base outline sized from the
        routed figure.
-     - Utilization script in CI on both routed revisions.
+     - Utilization script (``make check-utilization``) on the routed slice,
+       run by ``make signoff``. CI does not run it.
    * - 9
      - 600 ps of logic per stage holds only between SLVT flops; between RVT
        scan flops a full stage misses by about 45 ps.
