@@ -163,7 +163,7 @@ Constraints
 
 The clocks are asynchronous. Every path from one domain into the other
 (request and acknowledge into a first stage, held word into its loading
-register) is bounded by ``set_max_delay -datapath_only`` of one period of the
-receiving clock, 740 ps into ``clk`` and 4 ns into ``pclk``. A held word is
+register) is bounded by ``set_max_delay -ignore_clock_latency`` of 740 ps, one
+``clk`` period, in both directions, and has no hold check. A held word is
 loaded at least two receiving cycles after its request reaches the first
 stage, so that bound leaves at least one cycle of margin.
