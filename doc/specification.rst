@@ -189,14 +189,23 @@ values ``V_c(-f)``::
     w = [V_2(f), V_3(f), conj(V_2(-f)), conj(V_3(-f))]      monitor ADC
 
 A missing mirror (DC) is zero. With ``P(a, b) = a * conj(b)`` (``re = ar*br +
-ai*bi``, ``im = ai*br - ar*bi``) and the window's ``WINDOW_LOG2 = L`` taken
-from the block's flags, each block adds the 48 terms ``rnd(P, 8 + L)`` of::
+ai*bi``, ``im = ai*br - ar*bi``), each block adds, whatever the window's
+length, the 48 terms ``rnd(P, 8)`` of::
 
     R_zz[i][i]    i = 0..3             real part only             4 sums
     R_zz[i][j]    i < j                real and imaginary         12 sums
     R_wz[i][j]    i, j = 0..3          real and imaginary         32 sums
 
-Each sum is ``sat24``. The first block of a window writes its terms without
+Each sum is ``sat24``. A complex tone of amplitude ``A`` codes gives
+``|V| = 128A`` in its bin (about ``2**14`` at full scale, so ``P`` reaches
+about ``2**28``) and adds ``64 * A**2`` per block to its diagonal sums, which
+therefore saturate in a window of ``2**L`` blocks once ``2**(6 + L) * A**2``
+passes ``2**23 - 1``, from 32 codes at ``L = 7`` and 64 codes at ``L = 5``
+and never at ``L <= 3``, while a broadband signal even at full scale has a
+mean ``|V|**2`` of at most 16 times its sample power, ``2**19``, and so adds
+about ``2**11`` per block and ``2**18`` over 128 blocks. Every sum that
+saturates is counted, and indexed read field 2 gives the count of the last
+window (at most 65,535). The first block of a window writes its terms without
 adding, so no word is ever cleared. A block that is not accumulated leaves the
 words alone.
 
@@ -312,11 +321,12 @@ Windows and guard blocks
 
 A window is ``2**WINDOW_LOG2`` accumulated blocks, ``WINDOW_LOG2 = 0..7``
 (register ``CTRL``). Windows of fewer than four blocks leave ``R_zz``
-singular, so their filter sets do not estimate the response. The top decides once for every block whether it is
-accumulated, and sends that decision and the window's ``WINDOW_LOG2`` to all
-slices with the block (``bin_acc``, ``bin_first``, ``bin_last``,
-``bin_window_log2`` at ``bin_start``), so all slices always use the same
-blocks. The rules, for a block whose ``bin_start`` falls in cycle ``B``:
+singular, so their filter sets do not estimate the response. The top decides
+once for every block whether it is accumulated, and sends that decision to
+all slices with the block (``bin_acc``, ``bin_first``, ``bin_last`` at
+``bin_start``), so all slices always use the same blocks. It also drives the
+window's ``WINDOW_LOG2`` on ``bin_window_log2``, which the slice does not
+read. The rules, for a block whose ``bin_start`` falls in cycle ``B``:
 
 * The first window after a core reset starts with the first block.
 * A window that has started takes the next ``2**WINDOW_LOG2`` blocks. The
@@ -398,8 +408,7 @@ port                   dir  bits   meaning
 ``bin_acc``            in   1      with ``bin_start``: accumulate the block
 ``bin_first``          in   1      with ``bin_start``: first of a window
 ``bin_last``           in   1      with ``bin_start``: last of a window
-``bin_window_log2``    in   3      with ``bin_start``: the window's
-                                   ``WINDOW_LOG2``
+``bin_window_log2``    in   3      kept in the frozen port list, not read
 ``bin_data``           in   32     returned bin value, I in 15:0
 ``tap_valid``          out  1      ``tap_data`` holds the next tap value
 ``tap_hold``           in   1      the top cannot take a tap value this cycle
