@@ -108,7 +108,10 @@ port is not yet in reset. An APB access in the first cycle after
 ``presetn`` rises waits until the APB logic has left reset and is then
 served normally. A read of a core register
 while the core domain is in reset ends with ``apb_pslverr`` high and zero
-data.
+data, and so does one after a core reset until the core has loaded the config
+word resent after it. A ``READ_DATA`` read just after a core reset therefore
+returns either the word of the index that ``READ_INDEX`` holds or
+``apb_pslverr`` with zero data, never another index's word.
 
 Registers
 ---------
@@ -176,8 +179,10 @@ values, and the APB side sends ``CTRL`` and ``READ_INDEX`` to the core again
 after the core has left reset, so the core always runs with the register
 values. ``presetn`` alone resets the APB registers and ``IRQ_STATUS``; the
 block flow goes on, and the reset values of ``CTRL`` and ``READ_INDEX`` are
-sent to the core and take effect at the next window. Events that reach the
-APB side while ``presetn`` is low are lost.
+sent to the core. The reset ``WINDOW_LOG2`` takes effect at the next window.
+A core read waits for this resend, so ``READ_DATA`` then returns the word of
+the reset index (slice 0). Events that reach the APB side while ``presetn``
+is low are lost.
 
 Where requests meet
 -------------------
@@ -196,7 +201,9 @@ case                                              outcome
                                                    ``WINDOW_LOG2``
 ``cap_last`` early or missing                      block discarded, see above
 ``coef_ready`` low past a window's end             guard lengthens; capture goes on
-core read during core reset                        ``apb_pslverr``, zero data
+core read during or just after core reset         ``apb_pslverr``, zero data,
+                                                   until the core has loaded the
+                                                   config resend
 ``READ_INDEX`` write and ``READ_DATA`` read        the read returns data for the
                                                    index that was in the core when
                                                    the read's handshake arrived
