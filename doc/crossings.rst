@@ -18,13 +18,14 @@ Three kinds of handshake are used:
   loads the word and toggles its request. The receiver loads the word into
   ``core_window_log2`` and ``core_read_index`` when the synchronized request
   differs from its acknowledge, and the acknowledge then takes the request's
-  value. The sender is free again when the synchronized acknowledge equals
-  its request.
+  value. The receiver also flags the first word it loads after its reset. The
+  sender is free again when the synchronized acknowledge equals its request.
 * ``kdpd_cdc_read`` reads a core register. The request toggles with the
   register's word address held beside it. In ``clk`` the selected core value
   is loaded into a response register with the acknowledge, and the response
-  stands until the next request. ``apb_prdata`` is loaded from it when the
-  acknowledge has come back.
+  stands until the next request. While the core is in reset, or has not
+  loaded a config word since, zero and an error flag are loaded instead.
+  ``apb_prdata`` is loaded from it when the acknowledge has come back.
 * ``kdpd_cdc_pulse`` carries each of the three core events to ``IRQ_STATUS``
   as a four-phase handshake. An event that comes while the previous one of
   its kind is still in the handshake is kept and sent after it, so events
@@ -32,9 +33,10 @@ Three kinds of handshake are used:
 
 A config word is sent with every completed write to ``CTRL`` or
 ``READ_INDEX`` and again after either reset. A write that arrives while a
-config word is in transfer waits, and a core read waits for such a transfer,
-so a ``READ_DATA`` read issued after a ``READ_INDEX`` write is answered with
-the new index in the core.
+config word is in transfer waits, and a core read waits for such a transfer
+and for a resend that is pending while the core is seen out of reset, so a
+``READ_DATA`` read issued after a ``READ_INDEX`` write or an APB reset is
+answered with the index that ``READ_INDEX`` holds.
 
 Crossings
 ---------
@@ -62,7 +64,8 @@ Crossings
      - synchronizer (``u_core_up_sync``)
      - A level. A core reset lasts at least 8 cycles of ``clk`` (5.9 ns),
        longer than one ``pclk`` period, so it is always seen.
-     - reads low in APB reset, which starts a config send
+     - No reset, so it follows the core through an APB reset. The APB reset
+       sets a config send pending.
    * - ``u_config.request``
      - ``pclk``
      - ``clk``
@@ -101,8 +104,9 @@ Crossings
      - ``pclk``
      - synchronizer
      - Follows the synchronized request one cycle later.
-     - No reset. In core reset it still follows, and the response is loaded
-       with zero and the error flag.
+     - No reset. In core reset, and until the first config word after it
+       has been loaded, it still follows, and the response is loaded with
+       zero and the error flag.
    * - ``u_core_read.response`` (32 bits and the error flag)
      - ``clk``
      - ``pclk``
