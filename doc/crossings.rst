@@ -142,25 +142,32 @@ more, and that word has not changed.
 Latency
 -------
 
-The figures below were measured at the nominal periods over a sweep of
-clock phases. ``clk`` figures are in cycles of ``clk``, the others in cycles
-of ``pclk``.
+The figures below were measured in simulation of the top at the nominal
+periods over a sweep of clock phases, at each setting of ``LANES``. ``clk``
+figures are in cycles of ``clk``, the others in cycles of ``pclk``.
 
-==================================================  ==========================
-path                                                latency
-==================================================  ==========================
-config send to ``core_window_log2`` loaded          2 to 3 ``clk`` (1.5 to
-                                                    2.2 ns)
-config send until the sender is free                2 to 3
-core read                                           3 to 4 wait states
-core read behind a config send                      4 wait states
-config write behind a config write                  2 wait states
-any other access                                    no wait state
-access in the first cycle after ``presetn`` rises   2 wait states
-core event to ``IRQ_STATUS``                        2 to 3 (8 to 12 ns)
-event handshake, start until free                   about 6 (25 ns)
-``core_rst_n`` rising to the config send            2 to 3 (7 to 11 ns)
-==================================================  ==========================
+=================================================  ==================  ==================
+path                                               ``LANES = 2``       ``LANES = 1``
+=================================================  ==================  ==================
+config send to ``core_window_log2`` loaded         2.0 to 3.0 ``clk``  4.5 to 5.8 ``clk``
+                                                   (1.5 to 2.2 ns)     (3.3 to 4.3 ns)
+config send until the sender is free               2                   2 to 3
+core read                                          3 wait states       3 to 4 wait states
+core read behind a config send                     4 wait states       4 to 6 wait states
+config write behind a config write                 1 wait state        1 to 2 wait states
+any other access                                   no wait state       no wait state
+access in the first cycle after ``presetn`` rises  3 wait states, 9    3 wait states, 9
+                                                   for a core          to 11 for a core
+                                                   register            register
+core read behind the resend after a core reset     up to 6 wait        up to 8 wait
+                                                   states              states
+core event to ``IRQ_STATUS``                       2.2 to 3.2 (8.8     2.7 to 3.0 (10.7
+                                                   to 12.7 ns)         to 12.1 ns)
+event handshake, start until free                  5.4 to 6.3 (21.5    5.9 to 7.4 (23.7
+                                                   to 25.2 ns)         to 29.6 ns)
+``core_rst_n`` rising to the config send           2.0 to 3.0 (8.0     2.0 to 3.0 (8.0
+                                                   to 12.0 ns)         to 12.0 ns)
+=================================================  ==================  ==================
 
 Constraints
 -----------
