@@ -18,13 +18,14 @@ Three kinds of handshake are used:
   loads the word and toggles its request. The receiver loads the word into
   ``core_window_log2`` and ``core_read_index`` when the synchronized request
   differs from its acknowledge, and the acknowledge then takes the request's
-  value. The sender is free again when the synchronized acknowledge equals
-  its request.
+  value. The receiver also flags the first word it loads after its reset. The
+  sender is free again when the synchronized acknowledge equals its request.
 * ``kdpd_cdc_read`` reads a core register. The request toggles with the
   register's word address held beside it. In ``clk`` the selected core value
   is loaded into a response register with the acknowledge, and the response
-  stands until the next request. ``apb_prdata`` is loaded from it when the
-  acknowledge has come back.
+  stands until the next request. While the core is in reset, or has not
+  loaded a config word since, zero and an error flag are loaded instead.
+  ``apb_prdata`` is loaded from it when the acknowledge has come back.
 * ``kdpd_cdc_pulse`` carries each of the three core events to ``IRQ_STATUS``
   as a four-phase handshake. An event that comes while the previous one of
   its kind is still in the handshake is kept and sent after it, so events
@@ -32,9 +33,10 @@ Three kinds of handshake are used:
 
 A config word is sent with every completed write to ``CTRL`` or
 ``READ_INDEX`` and again after either reset. A write that arrives while a
-config word is in transfer waits, and a core read waits for such a transfer,
-so a ``READ_DATA`` read issued after a ``READ_INDEX`` write is answered with
-the new index in the core.
+config word is in transfer waits, and a core read waits for such a transfer
+and for a resend that is pending while the core is seen out of reset, so a
+``READ_DATA`` read issued after a ``READ_INDEX`` write or an APB reset is
+answered with the index that ``READ_INDEX`` holds.
 
 Crossings
 ---------
@@ -62,7 +64,8 @@ Crossings
      - synchronizer (``u_core_up_sync``)
      - A level. A core reset lasts at least 8 cycles of ``clk`` (5.9 ns),
        longer than one ``pclk`` period, so it is always seen.
-     - reads low in APB reset, which starts a config send
+     - No reset, so it follows the core through an APB reset. The APB reset
+       sets a config send pending.
    * - ``u_config.request``
      - ``pclk``
      - ``clk``
@@ -101,8 +104,9 @@ Crossings
      - ``pclk``
      - synchronizer
      - Follows the synchronized request one cycle later.
-     - No reset. In core reset it still follows, and the response is loaded
-       with zero and the error flag.
+     - No reset. In core reset, and until the first config word after it
+       has been loaded, it still follows, and the response is loaded with
+       zero and the error flag.
    * - ``u_core_read.response`` (32 bits and the error flag)
      - ``clk``
      - ``pclk``
@@ -138,32 +142,39 @@ more, and that word has not changed.
 Latency
 -------
 
-The figures below were measured at the nominal periods over a sweep of
-clock phases. ``clk`` figures are in cycles of ``clk``, the others in cycles
-of ``pclk``.
+The figures below were measured in simulation of the top at the nominal
+periods over a sweep of clock phases, at each setting of ``LANES``. ``clk``
+figures are in cycles of ``clk``, the others in cycles of ``pclk``.
 
-==================================================  ==========================
-path                                                latency
-==================================================  ==========================
-config send to ``core_window_log2`` loaded          2 to 3 ``clk`` (1.5 to
-                                                    2.2 ns)
-config send until the sender is free                2 to 3
-core read                                           3 to 4 wait states
-core read behind a config send                      4 wait states
-config write behind a config write                  2 wait states
-any other access                                    no wait state
-access in the first cycle after ``presetn`` rises   2 wait states
-core event to ``IRQ_STATUS``                        2 to 3 (8 to 12 ns)
-event handshake, start until free                   about 6 (25 ns)
-``core_rst_n`` rising to the config send            2 to 3 (7 to 11 ns)
-==================================================  ==========================
+=================================================  ==================  ==================
+path                                               ``LANES = 2``       ``LANES = 1``
+=================================================  ==================  ==================
+config send to ``core_window_log2`` loaded         2.0 to 3.0 ``clk``  4.5 to 5.8 ``clk``
+                                                   (1.5 to 2.2 ns)     (3.3 to 4.3 ns)
+config send until the sender is free               2                   2 to 3
+core read                                          3 wait states       3 to 4 wait states
+core read behind a config send                     4 wait states       4 to 6 wait states
+config write behind a config write                 1 wait state        1 to 2 wait states
+any other access                                   no wait state       no wait state
+access in the first cycle after ``presetn`` rises  3 wait states, 9    3 wait states, 9
+                                                   for a core          to 11 for a core
+                                                   register            register
+core read behind the resend after a core reset     up to 6 wait        up to 8 wait
+                                                   states              states
+core event to ``IRQ_STATUS``                       2.2 to 3.2 (8.8     2.7 to 3.0 (10.7
+                                                   to 12.7 ns)         to 12.1 ns)
+event handshake, start until free                  5.4 to 6.3 (21.5    5.9 to 7.4 (23.7
+                                                   to 25.2 ns)         to 29.6 ns)
+``core_rst_n`` rising to the config send           2.0 to 3.0 (8.0     2.0 to 3.0 (8.0
+                                                   to 12.0 ns)         to 12.0 ns)
+=================================================  ==================  ==================
 
 Constraints
 -----------
 
 The clocks are asynchronous. Every path from one domain into the other
 (request and acknowledge into a first stage, held word into its loading
-register) is bounded by ``set_max_delay -datapath_only`` of one period of the
-receiving clock, 740 ps into ``clk`` and 4 ns into ``pclk``. A held word is
+register) is bounded by ``set_max_delay -ignore_clock_latency`` of 740 ps, one
+``clk`` period, in both directions, and has no hold check. A held word is
 loaded at least two receiving cycles after its request reaches the first
 stage, so that bound leaves at least one cycle of margin.

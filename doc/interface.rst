@@ -64,14 +64,19 @@ discarded whole, counted in ``MALFORMED_COUNT`` and flagged in
 * ``cap_last`` on beat ``b < 127``: the block ends there, and the next beat
   starts a new block.
 * no ``cap_last`` on beat 127: the top is no longer aligned, and discards
-  beats up to and including the next ``cap_last``.
+  beats up to and including the next ``cap_last``. The block is counted once,
+  at beat 127, and the beats discarded after it count nothing.
+  ``MALFORMED_COUNT`` and the ``MALFORMED`` event follow in the cycle after
+  beat 127 is accepted.
 
 A well-formed block is taken into the block flow and counted in
-``BLOCK_COUNT``. At most one block is transformed every 512 cycles, and the
-top holds two blocks, so a source that sends faster sees ``cap_ready`` fall.
-A source that offers a beat every cycle gets one block every 512 cycles.
-With ``LANES = 1`` these figures are 1,024 cycles, and ``cap_ready`` is high
-in every other cycle at most.
+``BLOCK_COUNT`` in the cycle after its last beat is accepted. At most one
+block is transformed every 512 cycles, and the top holds two blocks, so a
+source that sends faster sees ``cap_ready`` fall. After an idle time the two
+blocks let a source send two blocks back to back. A source that offers a beat
+every cycle gets one block every 512 cycles. With ``LANES = 1`` these figures
+are 1,024 cycles, ``cap_ready`` is high in every other cycle at most, and the
+counts follow two cycles after the beat.
 
 Coefficient stream
 ------------------
@@ -79,7 +84,9 @@ Coefficient stream
 Each window ends with one filter set of 128 beats, beat ``4n + r`` holding
 row ``r`` of tap ``n`` (the specification gives the arithmetic). A beat moves
 in a cycle with ``coef_valid`` and ``coef_ready`` both high, and
-``coef_last`` marks beat 127. ``coef_valid`` does not fall within a set while
+``coef_last`` marks beat 127. Once ``coef_valid`` is high, ``coef_valid``,
+``coef_data`` and ``coef_last`` hold until the beat is taken, except after a
+core reset. ``coef_valid`` does not fall within a set while
 ``coef_ready`` is high, except after a core reset. ``coef_ready`` may stay low
 for any time. That lengthens the guard between windows and never holds the
 capture port.
@@ -101,7 +108,10 @@ port is not yet in reset. An APB access in the first cycle after
 ``presetn`` rises waits until the APB logic has left reset and is then
 served normally. A read of a core register
 while the core domain is in reset ends with ``apb_pslverr`` high and zero
-data.
+data, and so does one after a core reset until the core has loaded the config
+word resent after it. A ``READ_DATA`` read just after a core reset therefore
+returns either the word of the index that ``READ_INDEX`` holds or
+``apb_pslverr`` with zero data, never another index's word.
 
 Registers
 ---------
@@ -110,10 +120,12 @@ Byte addresses, 32-bit registers. ``core`` registers live in the ``clk``
 domain and are read through a handshake, which holds ``apb_pready`` low for
 up to 12 cycles of ``pclk``. Writes to ``CTRL`` and ``READ_INDEX`` are sent to
 the core through a handshake. A write that arrives while the previous one is
-still in transfer waits with ``apb_pready`` low. Unmapped addresses read zero
+still in transfer waits with ``apb_pready`` low. An address with
+``apb_paddr[1:0]`` other than 0 is unmapped. Unmapped addresses read zero
 and end with ``apb_pslverr`` high; writes to them are ignored with
-``apb_pslverr`` high. Writes to read-only registers are ignored. ``pstrb``
-selects the bytes written.
+``apb_pslverr`` high. Writes to read-only registers are ignored without
+``apb_pslverr``. Bits outside the named fields read zero and ignore writes.
+``pstrb`` selects the bytes written.
 
 =======  ===================  ======  ===========  ============================
 offset   name                 access  reset        fields
@@ -132,7 +144,9 @@ offset   name                 access  reset        fields
 0x018    ``MALFORMED_COUNT``  RO      core, 0      malformed blocks since core
                                                    reset
 0x01C    ``WINDOW_COUNT``     RO      core, 0      windows solved since core
-                                                   reset
+                                                   reset, each counted when its
+                                                   solve has written the last
+                                                   response
 0x020    ``FIRST_BLOCK``      RO      core, 0      number of the first block of
                                                    the last window started
 0x024    ``THRESHOLD``        RO      0            residual threshold; reads
@@ -165,8 +179,10 @@ values, and the APB side sends ``CTRL`` and ``READ_INDEX`` to the core again
 after the core has left reset, so the core always runs with the register
 values. ``presetn`` alone resets the APB registers and ``IRQ_STATUS``; the
 block flow goes on, and the reset values of ``CTRL`` and ``READ_INDEX`` are
-sent to the core and take effect at the next window. Events that reach the
-APB side while ``presetn`` is low are lost.
+sent to the core. The reset ``WINDOW_LOG2`` takes effect at the next window.
+A core read waits for this resend, so ``READ_DATA`` then returns the word of
+the reset index (slice 0). Events that reach the APB side while ``presetn``
+is low are lost.
 
 Where requests meet
 -------------------
@@ -179,9 +195,15 @@ case                                              outcome
                                                    low), then both take effect in
                                                    order
 ``WINDOW_LOG2`` change inside a window             takes effect at the next window
+``CTRL`` word loaded as a window starts            the word and the first block
+                                                   race, so that window or the
+                                                   next takes the new
+                                                   ``WINDOW_LOG2``
 ``cap_last`` early or missing                      block discarded, see above
 ``coef_ready`` low past a window's end             guard lengthens; capture goes on
-core read during core reset                        ``apb_pslverr``, zero data
+core read during or just after core reset         ``apb_pslverr``, zero data,
+                                                   until the core has loaded the
+                                                   config resend
 ``READ_INDEX`` write and ``READ_DATA`` read        the read returns data for the
                                                    index that was in the core when
                                                    the read's handshake arrived

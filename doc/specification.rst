@@ -25,7 +25,9 @@ name                      meaning
 ``rnd(x, n)``             ``(x + 2**(n-1)) >> n`` with an arithmetic shift
                           (round half up); ``rnd(x, 0) = x``
 ``satN(x)``               ``x`` limited to ``[-2**(N-1), 2**(N-1)-1]``
-``conj(z)``               ``(re, -im)``; ``-(-2**15)`` saturates to ``2**15-1``
+``conj(z)``               ``(re, -im)``. On 16-bit values ``-(-2**15)``
+                          saturates to ``2**15-1``, and on wider values it is
+                          exact.
 ``br7(i)``                the seven bits of ``i`` in reverse order
 ``W(N, e)``               twiddle ``e**(-j*2*pi*e/N)`` quantized as
                           ``wr = floor(16384*cos(t) + 0.5)``,
@@ -187,14 +189,23 @@ values ``V_c(-f)``::
     w = [V_2(f), V_3(f), conj(V_2(-f)), conj(V_3(-f))]      monitor ADC
 
 A missing mirror (DC) is zero. With ``P(a, b) = a * conj(b)`` (``re = ar*br +
-ai*bi``, ``im = ai*br - ar*bi``) and the window's ``WINDOW_LOG2 = L`` taken
-from the block's flags, each block adds the 48 terms ``rnd(P, 8 + L)`` of::
+ai*bi``, ``im = ai*br - ar*bi``), each block adds, whatever the window's
+length, the 48 terms ``rnd(P, 8)`` of::
 
     R_zz[i][i]    i = 0..3             real part only             4 sums
     R_zz[i][j]    i < j                real and imaginary         12 sums
     R_wz[i][j]    i, j = 0..3          real and imaginary         32 sums
 
-Each sum is ``sat24``. The first block of a window writes its terms without
+Each sum is ``sat24``. A complex tone of amplitude ``A`` codes gives
+``|V| = 128A`` in its bin (about ``2**14`` at full scale, so ``P`` reaches
+about ``2**28``) and adds ``64 * A**2`` per block to its diagonal sums, which
+therefore saturate in a window of ``2**L`` blocks once ``2**(6 + L) * A**2``
+passes ``2**23 - 1``, from 32 codes at ``L = 7`` and 64 codes at ``L = 5``
+and never at ``L <= 3``, while a broadband signal even at full scale has a
+mean ``|V|**2`` of at most 16 times its sample power, ``2**19``, and so adds
+about ``2**11`` per block and ``2**18`` over 128 blocks. Every sum that
+saturates is counted, and indexed read field 2 gives the count of the last
+window (at most 65,535). The first block of a window writes its terms without
 adding, so no word is ever cleared. A block that is not accumulated leaves the
 words alone.
 
@@ -224,7 +235,8 @@ for each pair, in the order ``k = 0..63``, reading each accumulator word once.
 ``R_wz`` sums.
 
 Normalization. ``m = max(a_00, a_11, a_22, a_33)``. If ``m <= 0`` the bin is
-empty and ``H = 0``. Otherwise ``n = 22 - floor(log2(m))`` (``0..22``), and::
+empty, ``H = 0``, and the bin adds no singular pivots. Otherwise
+``n = 22 - floor(log2(m))`` (``0..22``), and::
 
     A_ij = sat25(a_ij << n)        B_ij = sat28(b_ij << n)
 
@@ -308,11 +320,13 @@ Windows and guard blocks
 ------------------------
 
 A window is ``2**WINDOW_LOG2`` accumulated blocks, ``WINDOW_LOG2 = 0..7``
-(register ``CTRL``). The top decides once for every block whether it is
-accumulated, and sends that decision and the window's ``WINDOW_LOG2`` to all
-slices with the block (``bin_acc``, ``bin_first``, ``bin_last``,
-``bin_window_log2`` at ``bin_start``), so all slices always use the same
-blocks. The rules, for a block whose ``bin_start`` falls in cycle ``B``:
+(register ``CTRL``). Windows of fewer than four blocks leave ``R_zz``
+singular, so their filter sets do not estimate the response. The top decides
+once for every block whether it is accumulated, and sends that decision to
+all slices with the block (``bin_acc``, ``bin_first``, ``bin_last`` at
+``bin_start``), so all slices always use the same blocks. It also drives the
+window's ``WINDOW_LOG2`` on ``bin_window_log2``, which the slice does not
+read. The rules, for a block whose ``bin_start`` falls in cycle ``B``:
 
 * The first window after a core reset starts with the first block.
 * A window that has started takes the next ``2**WINDOW_LOG2`` blocks. The
@@ -333,8 +347,9 @@ sustained stream with ``coef_ready`` high, the solver's reads alone give a
 guard of ``G = 25`` blocks (``ACC_DONE + SOLVE_READ_CYCLES = 12,816`` cycles).
 That is the guard after the first window following a core reset, and after
 every window of ``WINDOW_LOG2 >= 3``. For shorter windows the next solve waits
-for the previous window's taps, so windows start ``TAPS_DONE`` apart, every
-31.9 blocks on average, and each later guard is ``31 - 2**WINDOW_LOG2`` or
+for the previous window's taps, so solves start ``TAPS_DONE + 8 = 16,353``
+cycles apart, since the top's tap pipeline adds 8 cycles, and windows start
+every 31.9 blocks on average. Each later guard is ``31 - 2**WINDOW_LOG2`` or
 ``32 - 2**WINDOW_LOG2`` blocks (30 or 31 at ``WINDOW_LOG2 = 0``). Holding
 ``coef_ready`` low only lengthens the guard. The capture port is never held
 for the solve or the coefficient port.
@@ -346,9 +361,14 @@ Frames and latencies
 --------------------
 
 The top's frame timer runs from the end of core reset with a period of 512
-cycles. At each frame start it pulses ``cap_frame`` to all slices, with
-``cap_go`` high when a complete block waits in a capture buffer
-(``cap_go_buf`` names it). A slice that sees ``cap_go`` in cycle ``F``:
+cycles. Its first frame start is the cycle that begins at the second rising
+edge of ``clk`` after the first one that samples ``rst_n`` high, at both
+settings of ``LANES``. A block is transformed from the first frame start that
+begins two or more cycles after the edge that accepts its last beat, if no
+earlier block is waiting. At each frame start the top pulses ``cap_frame`` to
+all slices, which see it three cycles later, with ``cap_go`` high when a
+complete block waits in a capture buffer (``cap_go_buf`` names it). A slice
+that sees ``cap_go`` in cycle ``F``:
 
 * reads capture word ``m`` of channel ``c`` in cycles ``F + 1 + 128c + m``;
 * writes the block's 512 twiddled values into the spectrum store's write
@@ -388,8 +408,7 @@ port                   dir  bits   meaning
 ``bin_acc``            in   1      with ``bin_start``: accumulate the block
 ``bin_first``          in   1      with ``bin_start``: first of a window
 ``bin_last``           in   1      with ``bin_start``: last of a window
-``bin_window_log2``    in   3      with ``bin_start``: the window's
-                                   ``WINDOW_LOG2``
+``bin_window_log2``    in   3      kept in the frozen port list, not read
 ``bin_data``           in   32     returned bin value, I in 15:0
 ``tap_valid``          out  1      ``tap_data`` holds the next tap value
 ``tap_hold``           in   1      the top cannot take a tap value this cycle
@@ -416,7 +435,9 @@ Indexed read fields (``cfg_read_index[8:6]``), base revision:
 field  value
 =====  ===================================================================
 0      ``{16'h4B44, 8'(LANES), 5'd0, slice_id}``
-1      singular pivots in the last solve, over all pairs (count)
+1      singular pivots over all pairs (count), cleared when a solve starts
+       and counted during it, so it holds the last solve's total once
+       ``WINDOW_COUNT`` has counted that solve
 2      saturations in the last window: accumulator sums (count)
 3..7   zero in the base revision
 =====  ===================================================================
