@@ -197,17 +197,14 @@ length, the 48 terms ``rnd(P, 8)`` of::
     R_wz[i][j]    i, j = 0..3          real and imaginary         32 sums
 
 Each sum is ``sat24``. A complex tone of amplitude ``A`` codes gives
-``|V| = 128A`` in its bin (about ``2**14`` at full scale, so ``P`` reaches
-about ``2**28``) and adds ``64 * A**2`` per block to its diagonal sums, which
-therefore saturate in a window of ``2**L`` blocks once ``2**(6 + L) * A**2``
-passes ``2**23 - 1``, from 32 codes at ``L = 7`` and 64 codes at ``L = 5``
-and never at ``L <= 3``, while a broadband signal even at full scale has a
-mean ``|V|**2`` of at most 16 times its sample power, ``2**19``, and so adds
-about ``2**11`` per block and ``2**18`` over 128 blocks. Every sum that
-saturates is counted, and indexed read field 2 gives the count of the last
-window (at most 65,535). The first block of a window writes its terms without
-adding, so no word is ever cleared. A block that is not accumulated leaves the
-words alone.
+``|V| = 128A`` in its bin and adds ``64 * A**2`` a block to its diagonal sums.
+In a window of ``2**L`` blocks these saturate once ``2**(6 + L) * A**2``
+exceeds ``2**23 - 1``: from 32 codes at ``L = 7``, from 64 at ``L = 5``, and
+never at ``L <= 3``. A broadband signal at full scale adds about ``2**11`` a
+block, or ``2**18`` over 128 blocks. Saturated sums are counted in indexed
+read field 2 (at most 65,535 a window). The first block of a window writes
+its terms without adding, so no word is ever cleared. A block that is not
+accumulated leaves the words alone.
 
 The accumulator word of pair ``k`` is 1,280 bits at address ``k`` of five
 64x256 macros (macro ``m`` holds bits ``256m+255:256m``). Field ``n`` is bits
