@@ -108,11 +108,17 @@ $(TOP_REPORTS)/timing/flat-%.tsv: $(TOP_REPORTS)/timing/flat.stamp
 SLICE_TIMING := $(call timing_files,$(SLICE_REPORTS)/timing,slice)
 TOP_TIMING := $(call timing_files,$(TOP_REPORTS)/timing,top) $(call timing_files,$(TOP_REPORTS)/timing,flat)
 
+# a table with negative slack or a missing figure is shown but not kept, so the next make
+# judges the sessions again instead of taking the table as up to date
 $(SLICE_REPORTS)/slice_timing.txt: $(SLICE_TIMING) scripts/timing_table.py
-	python3 scripts/timing_table.py $(SLICE_REPORTS)/timing --slice-summary $(SLICE_BUILD)/reports/runs.txt > $@
+	python3 scripts/timing_table.py $(SLICE_REPORTS)/timing --runs slice \
+	  --slice-summary $(SLICE_BUILD)/reports/runs.txt > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
 
 $(TOP_REPORTS)/flat_timing.txt: $(SLICE_TIMING) $(TOP_TIMING) scripts/timing_table.py
-	python3 scripts/timing_table.py $(SLICE_REPORTS)/timing $(TOP_REPORTS)/timing --slice-summary $(SLICE_BUILD)/reports/runs.txt > $@
+	python3 scripts/timing_table.py $(SLICE_REPORTS)/timing $(TOP_REPORTS)/timing --runs slice,top,flat \
+	  --slice-summary $(SLICE_BUILD)/reports/runs.txt > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
 
 flat-timing-slice: $(SLICE_REPORTS)/slice_timing.txt
 	@cat $<

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import sys
@@ -12,18 +13,31 @@ RUN_TITLES = {
 }
 MODES = ("func", "scan_shift", "scan_capture")
 CORNERS = ("SS", "FF")
+CHECKS = ("setup", "hold")
+WAYS = ("into", "out_of")
+
+# figures that every session writes, whatever paths it finds
+REQUIRED = [f"{check}_{figure}" for check in CHECKS for figure in ("wns", "tns", "failing", "listed")] + \
+    [f"{check}_{way}_failing" for check in CHECKS for way in WAYS]
 
 
-def read_figures(folders):
+def read_figures(folders, faults):
     figures = {}
     for folder in folders:
+        if not os.path.isdir(folder):
+            faults.append(f"{folder} is not a folder of session figures")
+            continue
         for name in sorted(os.listdir(folder)):
             match = re.fullmatch(r"(slice|top|flat)-(\w+)-(SS|FF|TT)\.tsv", name)
             if not match:
                 continue
+            path = os.path.join(folder, name)
             values = {}
-            for line in open(os.path.join(folder, name)):
-                key, _, value = line.rstrip("\n").partition("\t")
+            for line_number, line in enumerate(open(path), 1):
+                key, tab, value = line.rstrip("\n").partition("\t")
+                if not key or not tab:
+                    faults.append(f"{path}:{line_number}: no figure in '{line.strip()}'")
+                    continue
                 values[key] = value
             figures[match.groups()] = values
     return figures
@@ -32,7 +46,29 @@ def read_figures(folders):
 def number(values, key):
     if values is None or key not in values:
         return None
-    return float(values[key])
+    try:
+        value = float(values[key])
+    except ValueError:
+        return None
+    return value if math.isfinite(value) else None
+
+
+def judge(session, values):
+    title = " ".join(session)
+    faults = []
+    missing = [key for key in REQUIRED if key not in values]
+    if missing:
+        faults.append(f"{title}: no {', '.join(missing)}")
+    for key, text in values.items():
+        if not key.endswith("_path") and number(values, key) is None:
+            faults.append(f"{title}: {key} reads '{text}', not a number")
+    for check in CHECKS:
+        slack, failing = number(values, f"{check}_wns"), number(values, f"{check}_failing")
+        if slack is None or failing is None:
+            continue
+        if slack < 0 or failing > 0:
+            faults.append(f"{title}: {check} WNS {slack:.1f} ps on {failing:.0f} failing endpoints")
+    return faults
 
 
 def worst(*values):
@@ -73,13 +109,24 @@ def flow_summary(path):
 def main():
     parser = argparse.ArgumentParser(description="flat timing against each level's own timing")
     parser.add_argument("folders", nargs="+", help="folders with the sessions' figures")
+    parser.add_argument("--runs", default=",".join(RUNS),
+                        help="runs whose every mode and corner must be present, separated by commas")
     parser.add_argument("--slice-summary", help="the slice flow's runs.txt")
     arguments = parser.parse_args()
+    arguments.runs = arguments.runs.split(",")
+    if not set(arguments.runs) <= set(RUNS):
+        parser.error(f"--runs takes {', '.join(RUNS)}, not {', '.join(arguments.runs)}")
 
-    figures = read_figures(arguments.folders)
-    if not figures:
-        print("no session figures found", file=sys.stderr)
-        return 1
+    faults = []
+    figures = read_figures(arguments.folders, faults)
+    for run in arguments.runs:
+        for mode in MODES:
+            for corner in CORNERS:
+                values = figures.get((run, mode, corner))
+                if values is None:
+                    faults.append(f"{run} {mode} {corner}: no session figures in {', '.join(arguments.folders)}")
+                else:
+                    faults += judge((run, mode, corner), values)
     lines = ["Flat timing against each level's own timing, in ps", ""]
 
     header = ["run", "mode", "corner", "setup WNS", "setup TNS", "failing", "hold WNS", "hold TNS", "failing"]
@@ -90,9 +137,9 @@ def main():
                 values = figures.get((run, mode, corner))
                 if values is None:
                     continue
-                rows.append([RUN_TITLES[run], mode, corner,
-                             values["setup_wns"], values["setup_tns"], values["setup_failing"],
-                             values["hold_wns"], values["hold_tns"], values["hold_failing"]])
+                rows.append([RUN_TITLES[run], mode, corner] +
+                            [values.get(f"{check}_{figure}", "-") for check in CHECKS
+                             for figure in ("wns", "tns", "failing")])
     lines += table(header, rows) + [""]
 
     # paths inside a slice, in the top's own logic and across the slices' pins, by run
@@ -135,8 +182,8 @@ def main():
                     for way, title in (("into", "into"), ("out_of", "out of")):
                         if f"{check}_{way}_wns" in values:
                             rows.append([RUN_TITLES[run], mode, corner, check, title,
-                                         values[f"{check}_{way}_wns"], values[f"{check}_{way}_failing"],
-                                         values[f"{check}_{way}_path"]])
+                                         values[f"{check}_{way}_wns"], values.get(f"{check}_{way}_failing", "-"),
+                                         values.get(f"{check}_{way}_path", "-")])
     lines += ["Worst path into and out of the slices (for the slice alone, from its inputs and to",
               "its outputs).", ""]
     lines += table(header, rows)
@@ -150,8 +197,16 @@ def main():
         else:
             lines.append(f"No final line in {arguments.slice_summary}.")
 
+    # verdict, after every session has been read and shown
+    lines.append("")
+    lines += [f"FAIL  {fault}" for fault in faults]
+    sessions = len(arguments.runs) * len(MODES) * len(CORNERS)
+    if faults:
+        lines.append(f"timing_table: {len(faults)} {'fault' if len(faults) == 1 else 'faults'} in {sessions} sessions")
+    else:
+        lines.append(f"timing_table: setup and hold slack are not negative in any of {sessions} sessions")
     print("\n".join(lines))
-    return 0
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":
