@@ -13,8 +13,9 @@ class Report:
         self.level = level
         self.items = []
 
-    def add(self, key, good, text):
-        self.items.append(("%s:%s" % (self.level, key), good, text))
+    # a figure of kind slack or count is compared with the figure of the row that lists the item
+    def add(self, key, good, text, kind=None, figure=None):
+        self.items.append(("%s:%s" % (self.level, key), good, text, kind, figure))
 
 
 def read_text(path):
@@ -76,9 +77,9 @@ def check_slack(report, directory, mode):
             try:
                 worst, total = (float(word) for word in summary["%s/%s" % (check, corner)][:2])
             except (TypeError, KeyError, ValueError):
-                report.add(key, False, "no %s slack at %s in %s" % (check, corner, path))
+                report.add(key, False, "no %s slack at %s in %s" % (check, corner, path), "slack")
                 continue
-            report.add(key, worst >= 0.0, "worst %.1f ps, total %.1f ps" % (worst, total))
+            report.add(key, worst >= 0.0, "worst %.1f ps, total %.1f ps" % (worst, total), "slack", worst)
 
 
 def check_sdc(report, directory, mode):
@@ -93,15 +94,33 @@ def check_sdc(report, directory, mode):
 
 
 def check_setup(report, directory, mode):
+    key = "constrained:check_setup/%s" % mode
     path = os.path.join(directory, "routed_%s_check_setup.rpt" % mode)
     text = read_text(path)
     if text is None:
-        report.add("constrained:check_setup/%s" % mode, False, "%s is missing" % path)
+        report.add(key, False, "%s is missing" % path, "count")
         return
-    # the report is empty when every check passes
+    # the report is empty when every check passes; each finding opens with a warning, and -verbose
+    # lists its pins below it
     lines = [line.strip() for line in text.splitlines() if line.strip()]
-    detail = "; first: %s" % lines[0] if lines else ""
-    report.add("constrained:check_setup/%s" % mode, not lines, "%d lines of findings%s" % (len(lines), detail))
+    if not lines:
+        report.add(key, True, "no findings")
+        return
+    headers = [line for line in lines if line.startswith("Warning:")]
+    unconstrained = None
+    others = []
+    for line in headers:
+        match = re.fullmatch(r"Warning: There (?:is|are) (\d+) unconstrained endpoints?\.", line)
+        if match and unconstrained is None:
+            unconstrained = int(match.group(1))
+        else:
+            others.append(line)
+    if not lines[0].startswith("Warning:"):
+        others.insert(0, lines[0])
+    if others or unconstrained is None:
+        report.add(key, False, "%d lines of findings, first: %s" % (len(lines), (others or lines)[0]), "count")
+    else:
+        report.add(key, False, "%d unconstrained endpoints" % unconstrained, "count", unconstrained)
 
 
 def check_parasitics(report, directory, mode):
@@ -137,28 +156,66 @@ def read_pending(path):
         return rows
     with open(path) as handle:
         for line in handle:
-            words = line.split()
+            words = line.split(None, 1)
             if not words or words[0].startswith("early/"):
                 continue
             # rows under flow/ name what only the layout's own timing reads, and sign-off passes
             key = words[0][len("flow/"):] if words[0].startswith("flow/") else words[0]
             if key.count(":") >= 1:
-                rows.append(key)
+                rows.append((key, words[1].strip() if len(words) > 1 else ""))
     return rows
 
 
-def listed(key, rows):
+# the figure that opens a row's reason: the worst slack in ps that it accepts, or the most
+# unconstrained endpoints
+FIGURES = {
+    "slack": (r"([-+]?\d+(?:\.\d+)?) ps\b", float),
+    "count": (r"(\d[\d,]*) unconstrained endpoints?\b", lambda text: int(text.replace(",", ""))),
+}
+
+
+def row_figure(kind, reason):
+    pattern, convert = FIGURES[kind]
+    match = re.match(pattern, reason)
+    return convert(match.group(1)) if match else None
+
+
+def matches(key, row, exact):
     name, check, item = key.split(":", 2)
-    for row in rows:
-        parts = row.split(":", 2)
-        if not fnmatch.fnmatchcase(name, parts[0]):
-            continue
-        if parts[1] != "*" and not fnmatch.fnmatchcase(check, parts[1]):
-            continue
-        if len(parts) == 3 and not fnmatch.fnmatchcase(item, parts[2]):
-            continue
-        return row
-    return None
+    parts = row.split(":", 2)
+    if not fnmatch.fnmatchcase(name, parts[0]):
+        return False
+    if parts[1] != "*" and not fnmatch.fnmatchcase(check, parts[1]):
+        return False
+    if exact:
+        return len(parts) == 3 and parts[2] == item
+    if len(parts) < 3:
+        return True
+    # * stays within one field of mode/corner, as fnmatch alone would let it take the slash too
+    patterns = parts[2].split("/")
+    fields = item.split("/")
+    return len(patterns) == len(fields) and all(map(fnmatch.fnmatchcase, fields, patterns))
+
+
+# the row that covers a failing item, or the reason why none does
+def listed(key, kind, figure, rows):
+    # a row for a figure names its item whole, so that it states each mode and corner that it covers
+    found = [(row, reason) for row, reason in rows if matches(key, row, kind is not None)]
+    if not found:
+        return None, "not listed as open"
+    row, reason = found[0]
+    if kind is None:
+        return row, None
+    listed_figure = row_figure(kind, reason)
+    if listed_figure is None:
+        return None, "row %s gives no figure at the start of its reason" % row
+    if figure is None:
+        return None, "row %s lists a figure, and this item gives none to compare" % row
+    if kind == "slack" and figure < listed_figure:
+        return None, "worse than the %.1f ps of row %s" % (listed_figure, row)
+    if kind == "count" and figure > listed_figure:
+        return None, "more than the %d of row %s" % (listed_figure, row)
+    return row, None
 
 
 def main():
@@ -181,19 +238,19 @@ def main():
     rows = read_pending(args.pending)
     new = 0
     open_items = 0
-    for key, good, text in report.items:
+    for key, good, text, kind, figure in report.items:
         if good:
             print("ok    %s  %s" % (key, text))
             continue
-        row = listed(key, rows)
+        row, why = listed(key, kind, figure, rows)
         if row:
             open_items += 1
             print("OPEN  %s  %s (listed as %s)" % (key, text, row))
         else:
             new += 1
-            print("MISS  %s  %s" % (key, text))
+            print("MISS  %s  %s (%s)" % (key, text, why))
     if new:
-        print("check_routed: %s has %d misses not listed as open" % (args.level, new))
+        print("check_routed: %s has %d misses not covered by the open items" % (args.level, new))
         return 1
     if open_items:
         print("check_routed: %s misses only what is listed as open (%d)" % (args.level, open_items))
