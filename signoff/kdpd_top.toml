@@ -89,8 +89,8 @@ reason = "in scan capture the tester drives the functional inputs and holds them
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pprot*", "apb_pstrb*", "apb_pwdata*"]
-reason = "APB protection and strobes are ignored, since every register is written whole, and the data bits above each register's fields are not stored"
+names = ["apb_pprot", "apb_pstrb[3]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the registers store only their fields, each under the strobe of its byte: CTRL, IRQ_STATUS and IRQ_ENABLE bits 2:0 under pstrb[0], READ_INDEX bits 7:0 under pstrb[0], bit 8 under pstrb[1] and bits 18:16 under pstrb[2], and THRESHOLD is read-only. No field lies in bits 15:9 or 31:19, so pstrb[3] selects nothing, and the block does not check the APB protection"
 
 # the capture input registers sit on a clock branch of their own, sampled before the mean
 [[timing.offset]]
