@@ -62,18 +62,18 @@ reason = "held words of the handshakes: the data stand still from before the req
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1"]
-reason = "core reset, asserted asynchronously and released through three stages"
+reason = "core reset pin, sampled on clk by the first of three stages without a reset of their own, so the core reset both asserts and releases on clk edges, three after the pin; the core logic is reset synchronously from the third stage, and the capture ports are closed from the second. With test_mode high the pin bypasses the stages"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_regs.u_apb_reset.stage1"]
-reason = "APB reset, asserted asynchronously and released through three stages"
+reason = "APB reset pin, sampled on pclk by the first of three stages without a reset of their own, so the APB reset both asserts and releases on pclk edges, three after the pin; the APB registers are reset synchronously from the third stage, and transfers wait from the second. With test_mode high the pin bypasses the stages"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage3"]
-reason = "the synchronized core reset, which the APB side takes only through its own reset synchronizer"
+reason = "the synchronized core reset, which reaches the pclk side only through the two-stage synchronizer u_apb_regs.u_core_up_sync"
 
 [[crossing]]
 scheme = "static"
