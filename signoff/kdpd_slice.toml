@@ -58,8 +58,8 @@ reason = "flops become scan flops after the floorplan and are stitched after glo
 
 [[allow]]
 what = "unread_input"
-names = ["cfg_threshold*", "cfg_read_index[0]", "cfg_read_index[1]", "cfg_read_index[2]", "cfg_read_index[3]", "cfg_read_index[4]", "cfg_read_index[5]", "test_mode"]
-reason = "the base revision reads no threshold and no per-pair field, and test_mode only bypasses reset synchronizers, which the slice does not hold; the final revision reads the threshold and the pair index through the same pins"
+names = ["cfg_threshold", "cfg_read_index[0]", "cfg_read_index[1]", "cfg_read_index[2]", "cfg_read_index[3]", "cfg_read_index[4]", "cfg_read_index[5]", "test_mode"]
+reason = "the base revision reads no threshold, and of the read index only the field in bits 8:6; the final revision reads the threshold and the pair in bits 5:0 through the same pins. test_mode only bypasses reset synchronizers, and the slice holds none"
 
 # the outline fixed at base RTL freeze (run 07), which the final revision keeps
 [[goal]]
