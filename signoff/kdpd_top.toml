@@ -62,18 +62,18 @@ reason = "held words of the handshakes: the data stand still from before the req
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1"]
-reason = "core reset, asserted asynchronously and released through three stages"
+reason = "core reset pin, sampled on clk by the first of three stages without a reset of their own, so the core reset both asserts and releases on clk edges, three after the pin; the core logic is reset synchronously from the third stage, and the capture ports are closed from the second. With test_mode high the pin bypasses the stages"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_regs.u_apb_reset.stage1"]
-reason = "APB reset, asserted asynchronously and released through three stages"
+reason = "APB reset pin, sampled on pclk by the first of three stages without a reset of their own, so the APB reset both asserts and releases on pclk edges, three after the pin; the APB registers are reset synchronously from the third stage, and transfers wait from the second. With test_mode high the pin bypasses the stages"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage3"]
-reason = "the synchronized core reset, which the APB side takes only through its own reset synchronizer"
+reason = "the synchronized core reset, which reaches the pclk side only through the two-stage synchronizer u_apb_regs.u_core_up_sync"
 
 [[crossing]]
 scheme = "static"
@@ -89,8 +89,8 @@ reason = "in scan capture the tester drives the functional inputs and holds them
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pprot*", "apb_pstrb*", "apb_pwdata*"]
-reason = "APB protection and strobes are ignored, since every register is written whole, and the data bits above each register's fields are not stored"
+names = ["apb_pprot", "apb_pstrb[3]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the registers store only their fields, each under the strobe of its byte: CTRL, IRQ_STATUS and IRQ_ENABLE bits 2:0 under pstrb[0], READ_INDEX bits 7:0 under pstrb[0], bit 8 under pstrb[1] and bits 18:16 under pstrb[2], and THRESHOLD is read-only. No field lies in bits 15:9 or 31:19, so pstrb[3] selects nothing, and the block does not check the APB protection"
 
 # the capture input registers sit on a clock branch of their own, sampled before the mean
 [[timing.offset]]
