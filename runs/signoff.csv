@@ -1,16 +1,16 @@
 name,figure,value
-kdpd_slice,cell_area_um2,15308
+kdpd_slice,cell_area_um2,15071.7
 kdpd_slice,core_area_um2,39461.2
 kdpd_slice,die_area_um2,39922.6
 kdpd_slice,excepted_endpoints,0
 kdpd_slice,exceptions,2
-kdpd_slice,hold_slack_ns,0.00595
+kdpd_slice,hold_slack_ns,0.009008
 kdpd_slice,period_ns,0.74
-kdpd_slice,power_mw,85.8489
-kdpd_slice,setup_slack_ns,0.001348
-kdpd_slice,synth_cells,89752
-kdpd_slice,timed_endpoints,85581
-kdpd_slice,wire_length_um,771893
+kdpd_slice,power_mw,85.4956
+kdpd_slice,setup_slack_ns,0.002815
+kdpd_slice,synth_cells,88388
+kdpd_slice,timed_endpoints,85491
+kdpd_slice,wire_length_um,759820
 kdpd_top,bench_block_cycles,511.1
 kdpd_top,bench_lanes,2
 kdpd_top,bench_solve_cycles,17923
