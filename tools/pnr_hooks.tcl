@@ -10,3 +10,9 @@ proc mend_route_markers {} {
 proc favour_timing_in_repair {area_percent} {
   set_opt_config -area_per_period $area_percent -close_reachable 1
 }
+
+# time each input of a gate alone, as the sign-off timer does, where the timer's default takes the
+# inputs that carry one signal as switching together
+proc time_inputs_alone {} {
+  set_joint_inputs 0
+}
