@@ -72,16 +72,16 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd def=$(SLICE_BUILD)/final.def -rd out=$@ \
 	  -rd platform=$(ASAP7_DIR) -rd lefs="$(SLICE_LEFS)" > $(SLICE_BUILD)/logs/gds.log 2>&1 || (tail -30 $(SLICE_BUILD)/logs/gds.log; exit 1)
 
-# the sign-off extraction of the routed slice, from its DEF, for the routed check
+# the sign-off extraction of the routed slice, from its DEF, for the routed check and the views
 $(SLICE_BUILD)/%_rcx.spef: $(SLICE_BUILD)/%.odb flow/extract.tcl
 	EXTRACT_LEFS="$(SLICE_LEFS)" EXTRACT_DEF=$(SLICE_BUILD)/$*.def EXTRACT_SPEF=$@ \
 	  openroad -no_splash -no_init -threads $(PNR_THREADS) -exit flow/extract.tcl > $(SLICE_BUILD)/logs/$*_rcx.log 2>&1 || (tail -30 $(SLICE_BUILD)/logs/$*_rcx.log; exit 1)
 
 # timing views for the top, one corner a session
 SLICE_VIEW_CORNERS := SS FF TT
-$(SLICE_BUILD)/views/kdpd_slice_%.lib: $(SLICE_BUILD)/final.odb flow/views.tcl
+$(SLICE_BUILD)/views/kdpd_slice_%.lib: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final_rcx.spef flow/views.tcl tools/pnr_hooks.tcl
 	@mkdir -p $(@D)
-	FLOW_CORNER=$* $(SLICE_PNR) flow/views.tcl > $(SLICE_BUILD)/logs/views_$*.log 2>&1 || (tail -30 $(SLICE_BUILD)/logs/views_$*.log; exit 1)
+	FLOW_CORNER=$* FLOW_HOOKS=tools/pnr_hooks.tcl $(SLICE_PNR) flow/views.tcl > $(SLICE_BUILD)/logs/views_$*.log 2>&1 || (tail -30 $(SLICE_BUILD)/logs/views_$*.log; exit 1)
 
 $(SLICE_BUILD)/reports/kdpd_slice_routed.png: $(SLICE_BUILD)/9_route.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(SLICE_BUILD)/9_route.def FLOW_IMAGE=$@ \
