@@ -71,6 +71,17 @@ if {$eco_late_leaves} {
   write_summary 13_setup "late leaves"
 }
 
+# The tap hold register drives the tap_hold pins of all eight slices, whose views ask for some
+# 135 ps of setup at SS, from a leaf some 340 ps later than the slices' clock pins; on the
+# slice of run 22 the far slices missed by 22 ps. The register is clocked a buffer earlier,
+# where its own input has the slack to spare.
+if {[llength $eco_early_registers]} {
+  source $flow_dir/late_leaves.tcl
+  set early [advance_registers $eco_early_registers 100.0]
+  puts "eco: [llength $early] registers clocked a buffer earlier: $early"
+  write_summary 13_setup "early registers"
+}
+
 # Sizes and thresholds only, as in the slice's ECO; the scan flops may be sized here (SDFHx1
 # to x4, same pins). The tap sum's registers launch into four loads with some 130 ps from
 # clock to output at SS.
