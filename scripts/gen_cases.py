@@ -17,6 +17,7 @@ from kdpd_model import (accumulate, bin_stream, bin_words, block_terms,  # noqa:
 from kdpd_model import stimulus  # noqa: E402
 from kdpd_model.fixed import br7, rnd, sat, twiddle  # noqa: E402
 from kdpd_model.pairs import PAIRS  # noqa: E402
+from kdpd_model.samples import BLOCK  # noqa: E402
 from kdpd_model.transform import POINTS, transform128  # noqa: E402
 
 WORKLOAD_SEED = 1001
@@ -27,12 +28,21 @@ SINGULAR_SEED = 1005
 FULLSCALE_SEED = 1006
 RAILS_SEED = 1007
 ROUNDING_SEED = 1008
+SATURATION_SEED = 1009
 
 RMS = 45.0
 SLICE_IDS = (0, 3, 5)
 SLICE_WINDOW_LOG2 = 1
 RAILS_SLICE = 6
 RAILS_WINDOW_LOG2 = 2
+
+# complex DAC tones (channel, bin, amplitude in codes) over a weak excitation.
+# X falls in pair 40 of slice 6 and Y in pair 17 of slice 2, and in a window
+# of 32 blocks a tone saturates its diagonal sums from 64 codes.
+SATURATION_WINDOW_LOG2 = 5
+SATURATION_TONES = ((0, 808, 100), (1, 273, 80))
+SATURATION_RMS = 6.0
+COUNT_LIMIT = 0xFFFF
 
 # capture samples of slice_s6 aimed at the rounding of the transform's twiddle
 # products: an exact sum x of cmul14 is near its rounding point when a change
@@ -101,6 +111,19 @@ def fullscale_blocks():
                         np.full(1024, -128), np.full(1024, -128),
                         alternate, -alternate - 1], axis=1)
     return [[tuple(int(v) for v in row) for row in pattern]]
+
+
+def saturation_blocks():
+    rng = np.random.default_rng(SATURATION_SEED)
+    t = np.arange(BLOCK)
+    dac = rng.normal(0.0, SATURATION_RMS, (BLOCK, 4))
+    for channel, frequency, amplitude in SATURATION_TONES:
+        angle = 2 * math.pi * frequency * t / BLOCK
+        dac[:, 2 * channel] += amplitude * np.cos(angle)
+        dac[:, 2 * channel + 1] += amplitude * np.sin(angle)
+    assert np.abs(dac).max() < 127.5
+    return stimulus.periodic_blocks(stimulus.quantize(dac),
+                                    stimulus.known_response(), rng, noise=0.5)
 
 
 def near_rounding(x):
@@ -246,7 +269,7 @@ def rounding_blocks(blocks, slice_id):
     return result, counts
 
 
-def write_top_case(name, blocks, window_log2):
+def write_top_case(name, blocks, window_log2, counts=False):
     folder = os.path.join(ROOT, "tests", "cases", name)
     os.makedirs(folder, exist_ok=True)
     count = len(blocks)
@@ -260,14 +283,23 @@ def write_top_case(name, blocks, window_log2):
 
     coefficients = []
     pivots = []
+    saturations = []
     for first in range(count):
         members = [blocks[(first + b) % count] for b in range(1 << window_log2)]
         result = Window(members, window_log2)
         coefficients += result.beats
         pivots += [result.singular_pivots(s) for s in range(8)]
+        saturations += [min(n, COUNT_LIMIT) for n in result.saturations]
     write_lines(os.path.join(folder, "coef.hex"), hex_lines(coefficients, 16))
     write_lines(os.path.join(folder, "pivots.hex"), hex_lines(pivots, 4))
-    print(f"{name}: K={count} WINDOW_LOG2={window_log2}")
+    line = f"{name}: K={count} WINDOW_LOG2={window_log2}"
+    if counts:
+        write_lines(os.path.join(folder, "saturations.hex"),
+                    hex_lines(saturations, 4))
+        line += ", saturations by slice: " + " ".join(
+            str(n) for n in saturations)
+    print(line)
+    return saturations
 
 
 def write_slice_case(slice_id, blocks, window_log2):
@@ -391,6 +423,9 @@ def main():
     write_top_case("special_pairs", special_blocks(), 0)
     write_top_case("singular", singular_blocks(), 0)
     write_top_case("fullscale", fullscale_blocks(), 0)
+    saturations = write_top_case("saturation", saturation_blocks(),
+                                 SATURATION_WINDOW_LOG2, counts=True)
+    assert min(saturations) == 0 < max(saturations), saturations
 
     for slice_id in SLICE_IDS:
         write_slice_case(slice_id, workload[:2], SLICE_WINDOW_LOG2)

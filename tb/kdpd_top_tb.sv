@@ -148,11 +148,14 @@ module kdpd_top_tb;
   logic [63:0]  coef_mem [0:MAX_BLOCKS*COEF_BEATS-1];
   logic [31:0]  param_mem [0:1];
   logic [15:0]  pivot_mem [0:MAX_BLOCKS*SLICES-1];
+  logic [31:0]  saturation_mem [0:MAX_BLOCKS*SLICES-1];
+  bit counts_loaded = 1'b0;
   int case_log2 = 0;
   int case_blocks = 1;
 
   task automatic load_case(input string name);
     string folder;
+    int file;
     folder = {case_root, "/", name};
     param_mem[0] = 32'hFFFF_FFFF;
     param_mem[1] = 32'hFFFF_FFFF;
@@ -160,6 +163,19 @@ module kdpd_top_tb;
     $readmemh({folder, "/blocks.hex"}, block_mem);
     $readmemh({folder, "/coef.hex"}, coef_mem);
     $readmemh({folder, "/pivots.hex"}, pivot_mem);
+
+    // saturation counts, carried only by cases whose windows are long enough to saturate. A line the
+    // file lacks keeps a value that no count can take, so a short file fails the check.
+    counts_loaded = 1'b0;
+    file = $fopen({folder, "/saturations.hex"}, "r");
+    if (file != 0) begin
+      $fclose(file);
+      foreach (saturation_mem[i])
+        saturation_mem[i] = 32'hFFFF_FFFF;
+      $readmemh({folder, "/saturations.hex"}, saturation_mem);
+      counts_loaded = 1'b1;
+    end
+
     case_log2 = int'(param_mem[0]);
     case_blocks = int'(param_mem[1]);
     if (case_log2 < 0 || case_log2 > 7 || case_blocks < 1 || case_blocks > MAX_BLOCKS) begin
@@ -1628,24 +1644,41 @@ module kdpd_top_tb;
     wait_windows(3);
   endtask
 
-  string special_cases[2] = '{"special_pairs", "singular"};
+  string special_cases[3] = '{"special_pairs", "singular", "saturation"};
 
-  // indexed counts of every slice for the first window, read after its solve and before the next solve,
-  // which waits for the window's taps. No window of 8-bit samples saturates a sum, so field 2 reads zero.
+  // indexed counts of every slice for the first window, read once WINDOW_COUNT has counted its solve and
+  // before the next solve, which waits for the window's taps. A block adds less than 2**22 to a sum, so
+  // a window of one or two blocks cannot saturate one and field 2 reads zero. Longer windows of full-scale
+  // input can, so their cases carry the model's counts.
   task automatic check_slice_counts(input string what);
     int source;
+    logic [31:0] count;
+    logic [31:0] saturations;
+    bit error;
     wait_windows(1);
     source = block_source[win_first[0]];
-    while (cycle < window_done_cycle + SOLVE_SPAN + 64)
-      @(negedge clk);
+    if (case_log2 > 1 && !counts_loaded)
+      fail($sformatf("%s: WINDOW_LOG2 %0d and no saturation counts in the case", what, case_log2));
+
+    count = 0;
+    while (count == 0 && cycle < window_done_cycle + 2 * SOLVE_SPAN) begin
+      wait_cycles(LANE_SCALE * 200);
+      apb_read(REG_WINDOW_COUNT, count, error);
+      if (error)
+        count = 0;
+    end
+    if (count != 1)
+      fail($sformatf("%s: WINDOW_COUNT %0d, %0d cycles after WINDOW_DONE", what, count, cycle - window_done_cycle));
+
     for (int slice = 0; slice < SLICES; slice++) begin
       apb_write(REG_READ_INDEX, {13'h0, 3'(slice), 7'h0, 3'd1, 6'(3 * slice)});
       wait_cycles(LANE_SCALE * 60);
       expect_read(REG_READ_DATA, pivot_mem[SLICES * source + slice],
                   $sformatf("%s: singular pivots of slice %0d", what, slice));
+      saturations = counts_loaded ? saturation_mem[SLICES * source + slice] : 32'h0;
       apb_write(REG_READ_INDEX, {13'h0, 3'(slice), 7'h0, 3'd2, 6'(5 * slice)});
       wait_cycles(LANE_SCALE * 60);
-      expect_read(REG_READ_DATA, 32'h0, $sformatf("%s: accumulator saturations of slice %0d", what, slice));
+      expect_read(REG_READ_DATA, saturations, $sformatf("%s: accumulator saturations of slice %0d", what, slice));
     end
     if (cycle > window_done_cycle + TAPS_DONE - BLOCK_CYCLES)
       fail($sformatf("%s: indexed reads ended %0d cycles after WINDOW_DONE, too close to the next solve", what,
@@ -1656,7 +1689,7 @@ module kdpd_top_tb;
 
   task automatic test_cases();
     int sets_before;
-    for (int i = 0; i < 2; i++) begin
+    foreach (special_cases[i]) begin
       wait_service_idle();
       service_on = 1'b0;
       stop_source();
@@ -2133,7 +2166,7 @@ module kdpd_top_tb;
       "reset_sweep":    begin watchdog_cycles = 60000; required_sets = 0; end
       "window_change":  begin watchdog_cycles = 50000; required_sets = 1; end
       "malformed":      begin watchdog_cycles = 60000; required_sets = 2; end
-      "cases":          begin watchdog_cycles = 50000; required_sets = 2; end
+      "cases":          begin watchdog_cycles = 90000; required_sets = 3; end
       "registers":      begin watchdog_cycles = 40000; required_sets = 0; required_trips = 1'b0; end
       "window_length":  begin watchdog_cycles = 150000; required_sets = 4; end
       "read_after_reset": begin watchdog_cycles = 40000; required_sets = 0; required_trips = 1'b0; end
