@@ -196,12 +196,14 @@ length, the 48 terms ``rnd(P, 8)`` of::
     R_zz[i][j]    i < j                real and imaginary         12 sums
     R_wz[i][j]    i, j = 0..3          real and imaginary         32 sums
 
-Each sum is ``sat24``. A complex tone of amplitude ``A`` codes gives
+Each sum is ``sat24``. A complex sine tone of amplitude ``A`` codes gives
 ``|V| = 128A`` in its bin and adds ``64 * A**2`` a block to its diagonal sums.
 In a window of ``2**L`` blocks these saturate once ``2**(6 + L) * A**2``
 exceeds ``2**23 - 1``: from 32 codes at ``L = 7``, from 64 at ``L = 5``, and
-never at ``L <= 3``. A broadband signal at full scale adds about ``2**11`` a
-block, or ``2**18`` over 128 blocks. Saturated sums are counted in indexed
+never at ``L <= 3``. A block adds less than ``2**22`` to a sum, so windows of
+one or two blocks never saturate; a full-scale constant input saturates at
+``L = 2``, and a full-scale square tone at ``L = 3``. A broadband signal at
+full scale adds about ``2**11`` a block, or ``2**18`` over 128 blocks. Saturated sums are counted in indexed
 read field 2 (at most 65,535 a window). The first block of a window writes
 its terms without adding, so no word is ever cleared. A block that is not
 accumulated leaves the words alone.
