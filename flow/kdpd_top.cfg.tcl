@@ -93,8 +93,8 @@ set eco_hold_margin 5
 set eco_setup_margin 5
 # at one lane the setup ECO delays the clock leaves of flops that miss by a little (run 20)
 set eco_late_leaves [expr {$lanes == 1}]
-# registers that the setup ECO clocks a buffer earlier
-set eco_early_registers {u_tap_sum.tap_hold*}
+# registers that the setup ECO may clock earlier: the broadcasts into the slices (run 22)
+set eco_early_registers {u_tap_sum.tap_hold* u_block_control.cap_frame*}
 set swap_hold_margin 3
 
 # routing

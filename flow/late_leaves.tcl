@@ -50,10 +50,10 @@ proc delay_late_leaves {master capture_floor launch_floor skip} {
   return $count
 }
 
-# Moves each flop whose name matches one of the patterns from its leaf net to the net ahead of
-# its leaf buffer, so that it is clocked one buffer earlier, where its capture path keeps more
-# than capture_floor of slack. Returns the names of the flops moved.
-proc advance_registers {patterns capture_floor} {
+# Moves each flop whose name matches one of the patterns, and whose launch misses setup, from
+# its leaf net to the net ahead of that many buffers, so that it is clocked earlier, where its
+# capture path keeps more than capture_floor of slack. Returns the names of the flops moved.
+proc advance_registers {patterns capture_floor levels} {
   set block [ord::get_db_block]
   set moved {}
   foreach inst [$block getInsts] {
@@ -63,16 +63,21 @@ proc advance_registers {patterns capture_floor} {
       if {[string match $pattern $name]} { set match 1 }
     }
     if {!$match || ![string match SDF* [[$inst getMaster] getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    set leaf [$clock_pin getNet]
-    set driver NULL
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    if {[get_property [get_pins $name/QN] slack_max] >= 0.0} continue
     if {[get_property [get_pins $name/D] slack_max] <= $capture_floor} continue
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$net eq [$clock_pin getNet]} continue
     $clock_pin disconnect
-    $clock_pin connect [[$driver findITerm A] getNet]
+    $clock_pin connect $net
     lappend moved $name
   }
   return $moved

@@ -71,14 +71,14 @@ if {$eco_late_leaves} {
   write_summary 13_setup "late leaves"
 }
 
-# The tap hold register drives the tap_hold pins of all eight slices, whose views ask for some
-# 135 ps of setup at SS, from a leaf some 340 ps later than the slices' clock pins; on the
-# slice of run 22 the far slices missed by 22 ps. The register is clocked a buffer earlier,
-# where its own input has the slack to spare.
+# The registers that send tap_hold and cap_frame to all eight slices sit on leaves some 330 ps
+# later than the slices' clock pins, and the slices' views ask for 100 to 135 ps of setup on
+# those pins; in run 22 the far slices missed by up to 29 ps on paths of the largest buffers.
+# Such a register is clocked two buffers earlier where its own input has the slack to spare.
 if {[llength $eco_early_registers]} {
   source $flow_dir/late_leaves.tcl
-  set early [advance_registers $eco_early_registers 100.0]
-  puts "eco: [llength $early] registers clocked a buffer earlier: $early"
+  set early [advance_registers $eco_early_registers 100.0 2]
+  puts "eco: [llength $early] registers clocked earlier: $early"
   write_summary 13_setup "early registers"
 }
 
