@@ -67,7 +67,7 @@ TOP_REPORTS ?= $(TOP_BUILD)/reports
 STA = sta -threads $(TIMING_THREADS) -no_splash -exit
 TIMING_SCRIPTS := scripts/timing_session.tcl scripts/flat_timing.tcl
 CLOCK_SCRIPTS := scripts/timing_session.tcl scripts/clock_report.tcl
-SLICE_INPUTS = $(wildcard $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef)
+SLICE_INPUTS = $(wildcard $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final_rcx.spef)
 TOP_INPUTS = $(wildcard $(TOP_BUILD)/final.v $(TOP_BUILD)/final_rcx.spef)
 
 .PHONY: flat-timing flat-timing-slice clock-report clock-report-slice check-utilization

@@ -23,9 +23,10 @@ proc ::timing::fail {text} {
 
 # files of each run
 set slice_netlist $slice_build/final.v
-set slice_spef $slice_build/final.spef
+# each level's parasitics are the sign-off extraction that its routed check reads (runs 14
+# and 22): on the slice of run 22 the router's own read 6 ps worse
+set slice_spef $slice_build/final_rcx.spef
 set top_netlist $top_build/final.v
-# the top's parasitics are the sign-off extraction that its routed check reads (run 14)
 set top_spef $top_build/final_rcx.spef
 set slice_view $slice_build/views/kdpd_slice_$::timing::corner.lib
 switch $::timing::run {
