@@ -95,6 +95,9 @@ set eco_setup_margin 5
 set eco_late_leaves [expr {$lanes == 1}]
 # registers that the setup ECO may clock earlier: the broadcasts into the slices (run 22)
 set eco_early_registers {u_tap_sum.tap_hold* u_block_control.cap_frame*}
+# Two buffers earlier left tap_hold 5.3 ps short at SS in the sign-off timer, where the
+# layout's own check read +10.0 ps (run 22)
+set eco_early_levels 3
 set swap_hold_margin 3
 
 # routing

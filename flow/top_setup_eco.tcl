@@ -74,10 +74,10 @@ if {$eco_late_leaves} {
 # The registers that send tap_hold and cap_frame to all eight slices sit on leaves some 330 ps
 # later than the slices' clock pins, and the slices' views ask for 100 to 135 ps of setup on
 # those pins; in run 22 the far slices missed by up to 29 ps on paths of the largest buffers.
-# Such a register is clocked two buffers earlier where its own input has the slack to spare.
+# Such a register is clocked some buffers earlier where its own input has the slack to spare.
 if {[llength $eco_early_registers]} {
   source $flow_dir/late_leaves.tcl
-  set early [advance_registers $eco_early_registers 100.0 2]
+  set early [advance_registers $eco_early_registers 100.0 $eco_early_levels]
   puts "eco: [llength $early] registers clocked earlier: $early"
   write_summary 13_setup "early registers"
 }
