@@ -67,6 +67,13 @@ run    level       stage reached           WNS (ps)   TNS (ns)    hold (ps)  ove
 20     top         one lane, timing group  -34.8      -0.31       +1.7        --        --     --
 21     slice       sign-off                +1.3       0.0         +6.0        --        0      15,308
 21     top         sign-off                +4.2       0.0         +3.2        --        0      9,806
+22     slice       synthesis, balanced     -188.7     -340.4      --         --        --     12,164
+22     slice       synthesis, speed goal   +2 (est.)  --          --         --        --     12,392
+22     slice       detailed route          -23.5      -10.0       +3.6       --        --     15,119
+22     slice       sign-off                +2.8       0.0         +9.0       --        0      15,072
+22     top         first top, sign-off     -22.1      -0.08       +4.8       --        --     --
+22     top         routed, own check       -5.1       -0.03       -2.0       --        --     10,264
+22     top         sign-off (port skew)    +6.2       0.0         +3.2       --        0      9,933
 =====  ==========  ======================  =========  ==========  =========  ========  =====  ===========
 
 Records: ``run01_trial_synthesis.rst``, ``run02_slice_placement.rst``,
@@ -74,4 +81,5 @@ Records: ``run01_trial_synthesis.rst``, ``run02_slice_placement.rst``,
 ``run13_hold_buffer_thresholds.rst``, ``run14_capture_clock_branch.rst``,
 ``run15_twelve_um_channel.rst``, ``run16_slice_area_recovery.rst``,
 ``run17_joint_inputs_and_top_signoff.rst``, ``run18_one_lane.rst``,
-``run19_one_lane_layout.rst``, ``run20_one_lane_trunk.rst``, ``run21_resignoff.rst``.
+``run19_one_lane_layout.rst``, ``run20_one_lane_trunk.rst``, ``run21_resignoff.rst``,
+``run22_mends_and_resignoff.rst``.
