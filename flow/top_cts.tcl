@@ -230,6 +230,105 @@ if {$delay_count > 1 && $before < $capture_target} {
 }
 detailed_placement
 
+# The two registers that launch cap_ready stand a few microns from the clock pin. The builder
+# reached them through the whole depth of its tree all the same, the last ten levels of them
+# single small buffers over those few microns, and left them 45 ps after the mean clock arrival
+# of the registers at SS, over the port skew limit of 37 ps (run 22). They leave that branch for
+# one of their own from the clock port's net: a root buffer beside the pin, and delay buffers
+# ahead of it until they sit a little after the mean of all registers at SS on the placement's
+# estimate. Their capture path comes from the capture branch, 80 ps before the mean, so a little
+# after the mean costs it less of its setup. The buffers that the move leaves driving nothing
+# go with it.
+proc remove_unloaded_buffers {net} {
+  set removed 0
+  while {1} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]] || $driver eq "NULL"} break
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}
+set ready_net [odb::dbNet_create $block clk_ready]
+$ready_net setSigType CLOCK
+set ready_cells {}
+set left_nets {}
+foreach inst [get_fanin -to [get_ports cap_ready] -startpoints_only -only_cells] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set iterm [$db_inst findITerm CLK]
+  if {$iterm eq "NULL"} { error "cap_ready starts at [$db_inst getName], which has no clock pin" }
+  set net [$iterm getNet]
+  set driver NULL
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { set driver [$other getInst] }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "cap_ready register [$db_inst getName] is not clocked from a buffer of the tree"
+  }
+  $iterm disconnect
+  $iterm connect $ready_net
+  lappend ready_cells $inst
+  lappend left_nets $net
+}
+set ready_removed 0
+foreach net [lsort -unique $left_nets] {
+  incr ready_removed [remove_unloaded_buffers $net]
+}
+puts "ready branch: [llength $ready_cells] registers, $ready_removed buffers left driving nothing removed"
+
+set ready_scene [lindex $corners 0]
+set ready_clock_pins [register_clock_pins $ready_cells]
+set ready_names [lmap pin $ready_clock_pins { get_full_name $pin }]
+set all_clock_pins {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if {[get_property [$pin instance] is_macro]} continue
+  if {[get_full_name $pin] in $ready_names} continue
+  lappend all_clock_pins $pin
+}
+set ready_target 12.0
+set ready_head [capture_buffer ready_clkbuf_root BUFx4_ASAP7_75t_L $pin_x $pin_y $clock_net $ready_net]
+detailed_placement
+estimate_parasitics -placement
+set all_mean [lindex [arrival_stats $all_clock_pins $ready_scene] 1]
+set ready_count 0
+while {1} {
+  estimate_parasitics -placement
+  set after [expr {[lindex [arrival_stats $ready_clock_pins $ready_scene] 1] - $all_mean}]
+  puts [format "ready branch: %d delay buffers, %.1f after the mean of %d registers (%.1f)" \
+    $ready_count $after [llength $all_clock_pins] $all_mean]
+  if {$after >= $ready_target || $ready_count >= 40} break
+  set net [odb::dbNet_create $block clk_ready_delay_$ready_count]
+  $net setSigType CLOCK
+  [$ready_head findITerm A] disconnect
+  [$ready_head findITerm A] connect $net
+  set ready_head [capture_buffer ready_clkbuf_delay_$ready_count BUFx4_ASAP7_75t_L $pin_x $pin_y $clock_net $net]
+  incr ready_count
+  detailed_placement
+}
+# the last buffer takes the threshold or size that leaves the branch nearest the target
+if {$ready_count > 0} {
+  set best [list [[$ready_head getMaster] getName] $after]
+  foreach master {BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L} {
+    $ready_head swapMaster [$master_db findMaster $master]
+    estimate_parasitics -placement
+    set after [expr {[lindex [arrival_stats $ready_clock_pins $ready_scene] 1] - $all_mean}]
+    puts [format "ready branch: last delay buffer %s, %.1f after" $master $after]
+    if {abs($after - $ready_target) < abs([lindex $best 1] - $ready_target)} { set best [list $master $after] }
+  }
+  $ready_head swapMaster [$master_db findMaster [lindex $best 0]]
+  puts [format "ready branch: last delay buffer kept as %s, %.1f after" {*}$best]
+  if {abs([lindex $best 1]) > 30.0} { error "ready branch: [lindex $best 1] ps from the mean" }
+}
+detailed_placement
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $sdc_file
