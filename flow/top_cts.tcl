@@ -235,10 +235,8 @@ detailed_placement
 # single small buffers over those few microns, and left them 45 ps after the mean clock arrival
 # of the registers at SS, over the port skew limit of 37 ps (run 22). They leave that branch for
 # one of their own from the clock port's net: a root buffer beside the pin, and delay buffers
-# ahead of it until they sit a little after the mean of all registers at SS on the placement's
-# estimate. Their capture path comes from the capture branch, 80 ps before the mean, so a little
-# after the mean costs it less of its setup. The buffers that the move leaves driving nothing
-# go with it.
+# ahead of it until they sit near the mean of all registers at SS, read on the placement's
+# estimate with the offset below. The buffers that the move leaves driving nothing go with it.
 proc remove_unloaded_buffers {net} {
   set removed 0
   while {1} {
@@ -293,7 +291,10 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   if {[get_full_name $pin] in $ready_names} continue
   lappend all_clock_pins $pin
 }
-set ready_target 12.0
+# The estimate times the branch's buffers as they are, but the tree's wires some 26 ps slower
+# at SS than the extraction: aimed 12.6 ps after the mean here, the branch came 33.9 ps after
+# it at SS and 0.7 ps before it at FF once routed (run 23). It is aimed 10 ps before the mean.
+set ready_target -10.0
 set ready_head [capture_buffer ready_clkbuf_root BUFx4_ASAP7_75t_L $pin_x $pin_y $clock_net $ready_net]
 detailed_placement
 estimate_parasitics -placement
@@ -304,7 +305,8 @@ while {1} {
   set after [expr {[lindex [arrival_stats $ready_clock_pins $ready_scene] 1] - $all_mean}]
   puts [format "ready branch: %d delay buffers, %.1f after the mean of %d registers (%.1f)" \
     $ready_count $after [llength $all_clock_pins] $all_mean]
-  if {$after >= $ready_target || $ready_count >= 40} break
+  # a buffer moves the branch some 24 ps: it stops within half a buffer of the target
+  if {$after >= $ready_target - 12.0 || $ready_count >= 40} break
   set net [odb::dbNet_create $block clk_ready_delay_$ready_count]
   $net setSigType CLOCK
   [$ready_head findITerm A] disconnect
@@ -344,7 +346,12 @@ repair_timing -setup -setup_margin $setup_margin
 # hold is left to the routed stages, which judge it at FF alone.
 set held_inputs [get_ports {cap_data* cap_valid cap_last coef_ready}]
 if {!$early_input_hold} { set_false_path -hold -from $held_inputs }
+# cap_ready's hold is left to the routed stages as well: the estimate times the ready branch's
+# buffers as they are and the tree's wires slower than the extraction, so it reads cap_ready's
+# hold some 40 ps short, and the hold buffers put in for that cost its setup at SS (run 23).
+set_false_path -hold -to [get_ports cap_ready]
 repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -hold -to [get_ports cap_ready]
 if {!$early_input_hold} { unset_path_exceptions -hold -from $held_inputs }
 detailed_placement
 check_placement -verbose

@@ -27,7 +27,10 @@ repair_timing -setup -setup_margin $route_setup_margin
 # hold is left to the routed stages, which judge it at FF alone.
 set held_inputs [get_ports {cap_data* cap_valid cap_last coef_ready}]
 if {!$early_input_hold} { set_false_path -hold -from $held_inputs }
+# cap_ready's hold is left to the routed stages, as in the tree stage (run 23)
+set_false_path -hold -to [get_ports cap_ready]
 repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -hold -to [get_ports cap_ready]
 if {!$early_input_hold} { unset_path_exceptions -hold -from $held_inputs }
 detailed_placement
 check_placement -verbose
