@@ -157,10 +157,15 @@ Second round
        mean clock arrival at SS, so that they sample inside the inputs'
        still window with no hold chain; they are listed to sign-off as
        registers clocked apart for pin timing. ``cap_ready`` comes from
-       registers on the main tree, where its output budget is met.
+       two registers on a second short branch from the ``clk`` pin, set
+       near the mean clock arrival, since on the main tree their arrival
+       followed whichever branch came down to the pin.
      - Sign-off slack of the routed top in every mode at SS and FF and the
        top's latency report (run 14); before the branch, on the common
        tree, the capture inputs missed setup at SS by 38.5 ps (run 13).
+       Sign-off's port skew check at every corner (run 23); on the main
+       tree the ``cap_ready`` registers sat 44.8 ps after the mean at SS
+       against the limit of 37 ps (run 22).
    * - 14
      - A routed base accepted at 59.5% reaches 64.3% in the final, above the
        64% limit, and the miss shows only when the outline can no longer

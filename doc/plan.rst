@@ -99,9 +99,20 @@ on the placement's estimate): inside the still window at both corners, with no h
 chain on the inputs. The skew between that branch and the main tree falls
 on the next register stage, which has the period less the offset for setup
 and takes hold buffers for the rest. The ``cap_ready`` registers
-(``ready`` and ``pin_enable``) stay on the main tree, since their output
-budget is met there. The coefficient port has 740 - 300 - 25 = 415 ps, and
-its registers stay on the main tree, balanced with the others.
+(``ready`` and ``pin_enable``) stand a few microns from the ``clk`` pin, and
+sign-off holds them within 37 ps of the mean clock arrival at every corner,
+as port registers. The main tree reaches every register at the same depth
+from the die centre, so it reached these two only after climbing to the
+centre and back, and their arrival followed whichever of its branches came
+down to the pin: 44.8 ps after the mean at SS in run 22. They are therefore
+clocked from a second short branch from the ``clk`` pin, a root buffer
+beside them with delay buffers ahead of it, which the flow sets 10 ps
+before the mean at SS on the placement's estimate; the estimate reads the
+tree's wires slower than the extraction, so the branch comes about 13 ps
+after the mean at SS and 12 ps before it at FF on the routed top (run 23).
+Their output hold is left to the routed stages, which judge it at FF alone
+on the sign-off extraction. The coefficient port has 740 - 300 - 25 = 415 ps,
+and its registers stay on the main tree, balanced with the others.
 
 Resets
 ------
