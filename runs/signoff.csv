@@ -15,7 +15,7 @@ kdpd_top,bench_block_cycles,511.1
 kdpd_top,bench_lanes,2
 kdpd_top,bench_solve_cycles,17918
 kdpd_top,block_lane_cycles,1022.2
-kdpd_top,cell_area_um2,9932.64
+kdpd_top,cell_area_um2,9688.58
 kdpd_top,core_area_um2,388736
 kdpd_top,die_area_um2,389902
 kdpd_top,excepted_endpoints,7430
