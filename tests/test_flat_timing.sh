@@ -69,7 +69,7 @@ copy unparsed_line
 echo "setup_wns -3.0" >> "$tables/unparsed_line/flat-func-SS.tsv"
 table 1 unparsed_line "flat-func-SS.tsv:31: no figure in 'setup_wns -3.0'"
 
-for file in "$slice_build/final.v" "$slice_build/final.spef"; do
+for file in "$slice_build/final.v" "$slice_build/final_rcx.spef"; do
     if [ ! -f "$file" ]; then
         echo "FAIL $file is missing: route the slice first"
         exit 1
@@ -99,24 +99,26 @@ if ! grep -q "^setup_wns" "$work/slice_alone/slice-func-SS.tsv" 2>/dev/null; the
     status=1
 fi
 
-# the first net with a load taken out of the SPEF
+# the first net that a cell drives into a load taken out of the SPEF (a net from an input
+# port has no driving cell, and the session counts drivers)
 ln -s "$(realpath "$slice_build/final.v")" "$work/broken/final.v"
 awk '
-    /^\*D_NET/ { inside = 1; block = ""; loaded = 0 }
+    /^\*D_NET/ { inside = 1; block = ""; loaded = 0; driven = 0 }
     inside {
         block = block $0 "\n"
         if ($1 == "*I" && $3 == "I") loaded = 1
+        if ($1 == "*I" && $3 == "O") driven = 1
         if ($1 == "*END") {
             inside = 0
-            if (loaded && !dropped) { dropped = 1; next }
+            if (loaded && driven && !dropped) { dropped = 1; next }
             printf "%s", block
         }
         next
     }
-    { print }' "$slice_build/final.spef" > "$work/broken/final.spef"
+    { print }' "$slice_build/final_rcx.spef" > "$work/broken/final_rcx.spef"
 session 1 spef_short_of_a_net "nets with loads but no parasitics: 1," scripts/flat_timing.tcl "$work/broken"
 
-ln -s "$(realpath "$slice_build/final.spef")" "$work/no_netlist/final.spef"
+ln -s "$(realpath "$slice_build/final_rcx.spef")" "$work/no_netlist/final_rcx.spef"
 session 1 netlist_missing "final.v is missing" scripts/flat_timing.tcl "$work/no_netlist"
 session 1 clock_report_netlist_missing "final.v is missing" scripts/clock_report.tcl "$work/no_netlist"
 
