@@ -74,6 +74,11 @@ run    level       stage reached           WNS (ps)   TNS (ns)    hold (ps)  ove
 22     top         first top, sign-off     -22.1      -0.08       +4.8       --        --     --
 22     top         routed, own check       -5.1       -0.03       -2.0       --        --     10,264
 22     top         sign-off (port skew)    +6.2       0.0         +3.2       --        0      9,933
+23     top         1st branch, views       -37.5      -0.04       --         --        --     --
+23     top         branch, routed check    +1.5       0.0         +2.9       --        0      10,224
+23     top         branch, slice views     +4.4       0.0         +2.7       --        --     --
+23     slice       sign-off                +2.8       0.0         +9.0       --        0      15,072
+23     top         sign-off (record)       +4.4       0.0         +2.7       --        0      9,689
 =====  ==========  ======================  =========  ==========  =========  ========  =====  ===========
 
 Records: ``run01_trial_synthesis.rst``, ``run02_slice_placement.rst``,
@@ -82,4 +87,5 @@ Records: ``run01_trial_synthesis.rst``, ``run02_slice_placement.rst``,
 ``run15_twelve_um_channel.rst``, ``run16_slice_area_recovery.rst``,
 ``run17_joint_inputs_and_top_signoff.rst``, ``run18_one_lane.rst``,
 ``run19_one_lane_layout.rst``, ``run20_one_lane_trunk.rst``, ``run21_resignoff.rst``,
-``run22_mends_and_resignoff.rst``.
+``run22_mends_and_resignoff.rst``,
+``run23_port_register_skew.rst``.
