@@ -143,19 +143,56 @@ of the slice's own run. It failed on two items that this decided::
 
 The power figure left out the slices' own power, which the top's run takes
 from the slice's verdict. The recorded cell area and the other 28 checks
-passed. The top is therefore not signed off by a run that passes; the next
-``make signoff`` judges both levels in one folder.
+passed.
 
 ``make ci`` ran as a whole at commit ``4b8e7d3`` in a fresh clone (61
 minutes, exit 0).
 
-Not run
--------
+Whole sign-off at commit ``1e0f97e``
+------------------------------------
 
-``make signoff`` was not run again as one command after the record and the
-test were mended: a second whole run of both levels takes about three
-hours, more than the session had left. No ECO script or patch fell out of
-use with this layout.
+``make -j 2 signoff SIGNOFF_JOBS=8`` ran as one command in a fresh clone at
+commit ``1e0f97e``, which holds the new record and the mended test, with an
+empty build folder: the build took 14 minutes, the slice's whole run 30,
+the top's 121 (``drc`` ended at 7,228 s), and the project's own checks
+followed. The top's figures equal those of the runs above (cell area
+9,688.6 um2, 710.12 mW, setup +4.444 ps, hold +2.71 ps). Its verdicts (``build/make_signoff/summary.txt``)::
+
+    signoff-kdpd_slice pass: SIGNOFF PASS kdpd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff-kdpd_top pass: SIGNOFF PASS kdpd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    checks pass: shifted 3685 bits through 37 chains: 37 passed, 0 failed (log build/checks/scan/kdpd_top_final_def/sim.log)
+    test-checks pass: pass clock_report_netlist_missing: exit 1, Error: build/checks/test_flat_timing/no_netlist/final.v is missing
+    check-routed-slice pass: check_routed: kdpd_slice misses only what is listed as open (2)
+    check-routed-top pass: check_routed: kdpd_top misses only what is listed as open (3)
+    test-check-routed pass: pass built_drc: exit 1
+    equiv-slice pass: equiv kdpd_slice: proved equal, exit 0, EQUIVALENT (exit 0): ...
+    equiv-top pass: equiv kdpd_top: proved equal, exit 0, EQUIVALENT (exit 0): ...
+    test-equiv pass: pass swapped_macro_pins: equiv kdpd_slice: differs
+
+The top's whole run, with the slice's verdict in the same folder::
+
+    PASS  slack        51 of 51 items passed, 3000 s
+    PASS  clocks       18 of 18 items passed, 6281 s
+    PASS  drc          3 of 3 items passed, 7228 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... cell_area_um2=9688.6 ... power_mw=710.12 period_ns=0.74 setup_slack_ns=0.004444 hold_slack_ns=0.00271 ...
+    SIGNOFF PASS kdpd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and its port skew items in mission mode::
+
+    pass port_skew/func/SS/clk: 0.012547 ns (at most 0.037), u_capture.ready$_SDFF_PP0_/CLK at 0.547, mean 0.5344; 0 of 71 port registers over
+    pass port_skew/func/TT/clk: 0.005817 ns (at most 0.037), u_coef_output.set_done$_SDFF_PP0_/CLK at 0.4091, mean 0.4033; 0 of 71 port registers over
+    pass port_skew/func/FF/clk: 0.012381 ns (at most 0.037), u_capture.pin_enable$_DFF_P_/CLK at 0.3171, mean 0.3295; 0 of 71 port registers over
+
+The slice's run reads setup +2.8 ps at SS and hold +9.0 ps at FF, as in
+run 22.
+
+The flat timing sessions, the clock report and the utilization check were
+still running when this was written; the utilization script fails on the
+slice's 58.06%, which stands in ``signoff/pending``.
+
+No ECO script or patch fell out of use with this layout.
 
 .. image:: pictures/run23_top_routed.png
    :width: 400

@@ -79,6 +79,7 @@ run    level       stage reached           WNS (ps)   TNS (ns)    hold (ps)  ove
 23     top         branch, slice views     +4.4       0.0         +2.7       --        --     --
 23     slice       sign-off                +2.8       0.0         +9.0       --        0      15,072
 23     top         sign-off (record)       +4.4       0.0         +2.7       --        0      9,689
+23     top         make signoff            +4.4       0.0         +2.7       --        0      9,689
 =====  ==========  ======================  =========  ==========  =========  ========  =====  ===========
 
 Records: ``run01_trial_synthesis.rst``, ``run02_slice_placement.rst``,
