@@ -188,9 +188,18 @@ and its port skew items in mission mode::
 The slice's run reads setup +2.8 ps at SS and hold +9.0 ps at FF, as in
 run 22.
 
-The flat timing sessions, the clock report and the utilization check were
-still running when this was written; the utilization script fails on the
-slice's 58.06%, which stands in ``signoff/pending``.
+The own checks' last three steps::
+
+    flat-timing pass: timing_table: setup and hold slack are not negative in any of 18 sessions
+    clock-report pass:
+    check-utilization FAIL: make[1]: *** [scripts/checks.mk:170: check-utilization] Error 1
+
+Flat timing reads setup +2.8 ps inside the slices and +4.4 ps in the top at
+SS, +7.4 ps across the slices' pins, and hold +2.7 ps at FF, as each level's
+own sign-off does. The clock report prints arrivals and gives no verdict.
+The utilization script fails on the slice's 58.06% against the base window
+of 58.5% to 59%, the miss that stands in ``signoff/pending``; the command
+therefore ends with an error, on that step alone.
 
 No ECO script or patch fell out of use with this layout.
 
